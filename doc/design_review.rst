@@ -1,0 +1,165 @@
+Design review of the sector track extrapolator
+==============================================
+
+The plan of the sector track extrapolator was reviewed before design work
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every fault below was shown
+with a failing case and has been fixed in *Design plan of the sector track
+extrapolator* or in *Interface of the sector track extrapolator*. Rows R1
+to R9 come from the review of the architecture, rows S1 to S4 from a
+second review of the plan. A bench run is named by its ``+test=`` value.
+The status of a row becomes closed once its test or run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - status
+   * - R1
+     - The update stage added both products, the bend, a saturation,
+       b + b', the position and a second saturation in series, about
+       1.44 ns at SS against about 0.83 ns available.
+     - high
+     - The bend term joins both products in the carry-save tree of M1 and
+       M2, with one adder at the end of M2. U only saturates and forms x'
+       with one carry-save row and one adder.
+     - placed timing at SS (trial netlist), with the lane loop within 5%
+       of the period, then met at sign-off. ``random`` and ``workload``
+       bit-exact against the model.
+     - open
+   * - R2
+     - With markers every 25 cycles the slot wait cycles through 0 to 3,
+       so latencies ran from 63 to 66 and frames left 26, 26, 26 and 22
+       cycles apart. The latency table also missed seed B's extra cycle.
+     - medium
+     - Ranking starts in the same cycle after the marker for every
+       crossing, so every crossing takes exactly 66 cycles and frames keep
+       the marker spacing.
+     - ``latency``, and ``workload`` with the goals on
+       ``latency_cycles`` and ``cycles_per_crossing``
+     - open
+   * - R3
+     - A short crossing read buffer beats that it never wrote, holding
+       stubs from three crossings earlier or from before a core reset,
+       which then became seeds or matches.
+     - medium
+     - Each buffer beat has a valid flag, cleared when a marker takes the
+       buffer and set when the beat is written, and ANDed into the seeds
+       and the broadcast.
+     - ``framing``, with a short crossing into a buffer that held a full
+       crossing, and the first short crossing after a core reset
+     - open
+   * - R4
+     - A pipelined reset of unequal depth could release a far lane one
+       cycle late, so it rotated out of step and its matcher read the
+       wrong station from the broadcast.
+     - medium
+     - One slot-phase counter drives every lane, matcher and the
+       broadcast through pipelines of equal depth, and every unit takes
+       the reset at the same depth.
+     - ``resets``, with a core reset in mid-traffic released in each slot
+       phase and then tracks in every lane, and ``phases``
+     - open
+   * - R5
+     - Saturating the position made ghosts at the wedge edges. A seed
+       bending out at ``phi`` 20 was clamped at 0 and then matched edge
+       stubs at every station.
+     - medium
+     - The position has 18 bits with two guard bits, and a chain whose
+       position saturates is flagged and matches nothing further (see S3).
+     - ``edges``, at both wedge edges, bending out and in
+     - open
+   * - R6
+     - One muon with stubs in all four stations gave two candidates,
+       because its station 2 stub also seeded a chain of its own.
+     - medium
+     - The selector removes one chain of such a pair (by rank, see S2).
+     - ``duplicates``, in which one muon gives exactly one non-empty
+       candidate, and several muons share station 2 stubs
+     - open
+   * - R7
+     - At 9 or 10 lanes, station 1 stubs 8 to 11 from beat 1 could not
+       go into the first slot of a crossing with wait 0, since their
+       field address was due a cycle too early.
+     - low
+     - Seed A positions take only beat 0 stubs and station 2 seeds, for
+       every ``LANES`` from 7 to 10.
+     - ``seeds`` and ``phases``, with all twelve station 1 stubs filled
+       in each slot wait, and the RTL elaborated at ``LANES`` 7 and 10
+     - open
+   * - R8
+     - A response sent in the taken frame's place could not carry the CRC
+       verdict or the core's answer, which come after the frame's last
+       byte.
+     - low
+     - The block absorbs a taken frame and sends its response after the
+       check and the core's acknowledge. The specification gives the
+       delay range and the master's timeout.
+     - ``ring``, with the response delay range, bad CRC with no write and
+       rejected accesses
+     - open
+   * - R9
+     - Claimed: the revision B output budget of 500 ps could not be met
+       from a central output register on a frozen tree, because its
+       insertion delay would be 300 to 350 ps.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers,
+       and the port registers are held near that mean, so insertion delay
+       does not enter the budget.
+     - base layout timed at the revision B budgets
+     - open
+   * - S1
+     - Revision B could sign off on the locked limits of 0.45 ns in and
+       0.40 ns out while missing its own budgets of 0.55 ns and 0.50 ns
+       by up to 100 ps.
+     - high
+     - The revision B sign-off configuration sets its own targets of
+       0.55 ns input and 0.50 ns output, checked on the final extracted
+       ECO layout at both corners.
+     - the revision B configuration and its timing run (not built yet,
+       since the ECO comes later)
+     - open
+   * - S2
+     - Duplicate removal deleted a station 2 chain whenever a station 1
+       chain matched its seed stub, so a noise station 1 chain with one
+       matched station could replace a real muon's station 2 chain with
+       two.
+     - medium
+     - Of such a pair the lower-ranked chain is removed (*Interface of
+       the sector track extrapolator*, "Selection").
+     - ``duplicates``
+     - open
+   * - S3
+     - The edge flag was set when a prediction left the wedge, so stubs
+       inside the window near either wedge edge were lost.
+     - medium
+     - The flag is set only when the position saturates (*Interface of
+       the sector track extrapolator*, "Track extrapolation").
+     - ``edges``
+     - open
+   * - S4
+     - The overrun rule did not say from which earlier marker the 25
+       cycles count.
+     - low
+     - They count from the last accepted marker, and a dropped marker
+       does not restart the count. With markers at 0, 10 and 25 the
+       marker at 25 is accepted (*Interface of the sector track
+       extrapolator*, "Crossings").
+     - ``framing``
+     - open
+
+The review also worked these through and found them sound: the slot
+schedule over random marker spacings of 25 cycles or more, the three stub
+buffers, the CRC definition, the ring-to-core handshake under each reset
+alone and both together, the 100 ns minimum reset, the shift mode, the
+area, outline and pin arithmetic, the multiplier, matcher, ranking and
+broadcast stage budgets, and the input budgets at 450 and 550 ps. The IR
+drop could not be checked from the architecture alone. The plan now gives
+the planned strap widths and pitches, and the drop analysis at sign-off
+covers it.
