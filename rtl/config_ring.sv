@@ -1,7 +1,7 @@
 // Configuration ring
 
 module config_ring #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   // ring side
   input  logic                   clk_ring,
