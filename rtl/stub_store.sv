@@ -228,8 +228,6 @@ module stub_store (
   logic [2:0]          due_station1;
   logic [2:0]          due_station2;
   logic [2:0]          due_select;
-  logic [2:0]          due_match;
-  logic [2:0][1:0]     due_station;
   logic [2:0]          due_rank;
   logic [2:0][2:0]     due_broadcast;
   logic [2:0][2:0]     broadcast_select;
@@ -264,11 +262,10 @@ module stub_store (
     assign due_station1[b] = timer_active[b] && (time_now == 7'd0 || time_now == 7'd1);
     assign due_station2[b] = timer_active[b] && (time_now == 7'd16 || time_now == 7'd17);
     assign due_select[b] = timer_active[b] && (time_now == 7'd1 || time_now == 7'd17);
-    assign due_match[b] = timer_active[b] && time_now[6] == 1'b0 && time_now[5:4] != 2'd0 && time_now[3:1] == 3'd0;
-    assign due_station[b] = time_now[5:4] - 2'd1;
     assign due_rank[b] = timer_active[b] && timer_age[b] == 7'(RANK_AGE);
 
-    // Select the broadcast one cycle before it is loaded
+    // Select the broadcast one cycle before it is loaded. The matchers take
+    // their schedule from the same decode and register it once more.
     assign due_broadcast[b][0] = timer_active[b] && (time_now == 7'd15 || time_now == 7'd16);
     assign due_broadcast[b][1] = timer_active[b] && (time_now == 7'd31 || time_now == 7'd32);
     assign due_broadcast[b][2] = timer_active[b] && (time_now == 7'd47 || time_now == 7'd48);
@@ -289,10 +286,9 @@ module stub_store (
       load_station1 <= (accept && start_wait == 2'd0) || |due_station1;
       load_station2 <= |due_station2;
       load_select <= |due_select;
-      match_enable <= |due_match;
-      match_station <= (due_match[0] ? due_station[0] : 2'd0) |
-                       (due_match[1] ? due_station[1] : 2'd0) |
-                       (due_match[2] ? due_station[2] : 2'd0);
+      match_enable <= |due_broadcast;
+      match_station <= ((due_broadcast[0][1] | due_broadcast[1][1] | due_broadcast[2][1]) ? 2'd1 : 2'd0) |
+                       ((due_broadcast[0][2] | due_broadcast[1][2] | due_broadcast[2][2]) ? 2'd2 : 2'd0);
       rank_start <= |due_rank;
       for (int b = 0; b < 3; b++) begin
         if (due_rank[b])

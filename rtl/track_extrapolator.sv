@@ -77,6 +77,7 @@ module track_extrapolator #(
   logic                      seed_read_valid;
   logic [20:0]               seed_read_stub;
   logic [1:0]                slot;
+  logic [1:0]                next_slot;
   logic                      load_station1;
   logic                      load_station2;
   logic                      load_select;
@@ -122,6 +123,9 @@ module track_extrapolator #(
     .event_overrun   (event_overrun),
     .event_framing   (event_framing)
   );
+
+  // Give the matchers the slot of the next cycle with their early schedule
+  assign next_slot = slot + 2'd1;
 
   // Seed dispatch
   logic [LANES-1:0]          seed_a_valid;
@@ -235,7 +239,7 @@ module track_extrapolator #(
       .load_select       (load_select),
       .load_slot         (slot),
       .match_enable      (match_enable),
-      .match_slot        (slot),
+      .match_slot        (next_slot),
       .match_station     (match_station),
       .prediction_active (prediction_active),
       .prediction_flag   (prediction_flag),

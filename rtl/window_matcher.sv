@@ -25,7 +25,7 @@ module window_matcher (
   input  logic              load_select,
   input  logic [1:0]        load_slot,
 
-  // station match for the slot now in U, one cycle ahead of its prediction
+  // station match for the slot in U in the next cycle, two cycles ahead of its prediction
   input  logic              match_enable,
   input  logic [1:0]        match_slot,
   input  logic [1:0]        match_station,
@@ -95,12 +95,28 @@ module window_matcher (
     end
   end
 
-  // Share one read port between the ring and the match lookup. The ring only
-  // reads while the pipeline is idle, when match_enable is low.
+  // Take the match schedule into local registers, a cycle ahead of the lookup
+  logic       lookup_enable;
+  logic [1:0] lookup_slot;
+  logic [1:0] lookup_station;
+
+  always_ff @(posedge clk) begin
+    if (reset_local)
+      lookup_enable <= 1'b0;
+    else
+      lookup_enable <= match_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_slot <= match_slot;
+    lookup_station <= match_station;
+  end
+
+  // Look up the half-width for the slot now in U
   logic [3:0] lookup_bin;
 
-  assign lookup_bin = working[match_slot].curvature_bin;
-  assign table_address = match_enable ? {match_station, lookup_bin} : window_address;
+  assign lookup_bin = working[lookup_slot].curvature_bin;
+  assign table_address = {lookup_station, lookup_bin};
 
   always_comb begin
     table_word = 8'd0;
@@ -110,7 +126,21 @@ module window_matcher (
     end
   end
 
-  assign window_read_data = table_word;
+  // Read the table for the ring through its own port. The ring holds the
+  // address for the whole access and takes the data cycles later, so the
+  // register adds no wait.
+  logic [7:0] ring_word;
+
+  always_comb begin
+    ring_word = 8'd0;
+    for (int e = 0; e < WINDOW_ENTRIES; e++) begin
+      if (window_address == 6'(e))
+        ring_word = window_table[e];
+    end
+  end
+
+  always_ff @(posedge clk)
+    window_read_data <= ring_word;
 
   // Delay the station 1 load to the record start
   logic [3:0]       delay_station1;
@@ -175,12 +205,12 @@ module window_matcher (
     if (reset_local)
       distance_enable <= 1'b0;
     else
-      distance_enable <= match_enable;
+      distance_enable <= lookup_enable;
   end
 
   always_ff @(posedge clk) begin
-    distance_slot <= match_slot;
-    distance_station <= match_station;
+    distance_slot <= lookup_slot;
+    distance_station <= lookup_station;
     distance_window <= table_word;
   end
 
