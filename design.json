@@ -27,8 +27,21 @@
     "files": ["tb/track_model.sv", "tb/track_extrapolator_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ring",
+      "+test=resets",
+      "+test=framing",
+      "+test=seeds",
+      "+test=phase",
+      "+test=edges",
+      "+test=duplicates",
+      "+test=latency"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/track_model.sv",
