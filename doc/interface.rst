@@ -411,10 +411,18 @@ Frame handling
   *pending*. A frame for this block that arrives while a response is pending
   is dropped without a response and counted in the dropped frame counter.
 * The response's first byte leaves between 3 and 20 ring cycles after the
-  request's byte 9 arrived, unless a forwarded frame is passing: the
-  response then waits until the forwarded frame's last byte has left. A
-  frame for another block that arrives while the response is being sent is
-  dropped and counted in the dropped frame counter.
+  request's byte 9 arrived. If a forwarded frame is passing, the response
+  waits behind it and starts by the later of that bound and 3 cycles after
+  the forwarded frame's last byte. A forwarded frame whose byte 0 arrives
+  in the cycle that the response would start goes first.
+* A frame for another block whose byte 0 arrives while the response is
+  being sent, or one cycle before it starts, is dropped and counted in the
+  dropped frame counter.
+* Bytes with ``ring_in_valid`` high that belong to no frame (no
+  ``ring_in_first`` before them, or after a tenth byte) are discarded and
+  not forwarded. ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
+* A command other than 1 or 2 is answered with status 0x04 by the ring
+  itself. The response's command is the request's plus 8, modulo 16.
 
 The ring master keeps one frame in flight. Its timeout must cover the frame
 (10 cycles), two cycles for each block on the ring in each direction, and
@@ -532,7 +540,12 @@ high word. A read of either word reads the entry.
 
 Any other address, a read of an all-lanes address, a lane number of ``L``
 or more, a window entry above 47 and a command other than 1 or 2 give
-status 0x04 and do nothing.
+status 0x04 and do nothing. Status 0x04 takes precedence over 0x02, so an
+unknown address is not counted as rejected. A write to ``identity`` or to
+status bit 0 does nothing and is answered 0x00. A write response carries
+all 32 bits of the request's data, also for the 16-bit counters. A write to
+the pT table's low word is a table access, so it is rejected while ``run``
+is 1 or the pipeline is not idle.
 
 Run and idle
 ~~~~~~~~~~~~
@@ -575,10 +588,16 @@ reset alone
   tables,
 * aborts a ring request that the core has not answered. The ring answers
   it with status 0x03, as it answers every request that arrives while the
-  core is in reset.
+  core is in reset. A write that the core had carried out just before the
+  reset may still be answered 0x03, so the master reads the address back
+  to learn whether it took effect.
 
 After ``rst_core_n`` rises, a marker is ignored in the next 4 cycles and
-accepted (by the rules above) from the 8th cycle on. The core acts on a
+accepted (by the rules above) from the 8th cycle on. Note that a core reset
+clears ``run``, so no marker is accepted before ``run`` has been written to
+1 again. The core acts on ring requests from the 6th cycle after
+``rst_core_n`` rises. If both resets end together, status reads 0x7 (bit 2
+set) unless the ring's reset ended at least 6 ring cycles earlier. The core acts on a
 ring request only once it has seen the request low after its reset.
 
 A ring reset takes effect within 3 ring cycles of ``rst_ring_n`` falling. A
