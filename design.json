@@ -40,7 +40,8 @@
       "+test=phase",
       "+test=edges",
       "+test=duplicates",
-      "+test=latency"
+      "+test=latency",
+      "+test=positions"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2985,6 +2985,159 @@ class track_bench;
     check_counters();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Run 11: every seed position, closest-stub ties and retiring slots
+
+  // Station 1 stub of a chain position, or -1 when the position takes only station 2 seeds
+  function int position_stub(int chain);
+    int m;
+    m = lanes < 8 ? lanes : 8;
+    if (chain < lanes)
+      return chain < m ? chain : -1;
+    return m + chain - lanes <= 11 ? m + chain - lanes : -1;
+  endfunction
+
+  // Build a crossing whose only candidate is the seed in `chain`, with stubs `first` and
+  // `second` tied on the quotient at `station`. The prediction's low five bits are kept
+  // at 1 to 15, because only there does the tie-break depend on the sides of the pair.
+  // Variants 0 to 3 put the pair both below, both above, first below, first above.
+  function bit tie_crossing(int chain, int station, int first, int second, int variant, output stubs_t stubs);
+    words_t      words;
+    int          dropped;
+    int          lane;
+    int          number;
+    int          free;
+    int          seed_index;
+    int          wanted;
+    int          seen;
+    int          lower_phi;
+    int          upper_phi;
+    int          first_phi;
+    int          second_phi;
+    bit          station2_seed;
+    bit          edge_flag;
+    longint      prediction [2:4];
+    longint      x;
+    logic [23:0] seed;
+
+    lane = chain < lanes ? chain : chain - lanes;
+    number = position_stub(chain);
+    station2_seed = number < 0;
+    wanted = variant == 3 ? second : first;
+    for (int tries = 0; tries < 400; tries++) begin
+      clear_stubs(stubs);
+
+      // Fill the positions below a station 2 seed with straight noise seeds far from the track
+      seed_index = number;
+      if (station2_seed) begin
+        for (int j = 0; j < 12; j++)
+          stubs[j] = make_stub(30 + 25 * j, allowed_etas[0], 0, 1);
+        free = 0;
+        for (int c = 0; c < chain; c++)
+          if (position_stub(c) < 0)
+            free++;
+        for (int i = 0; i < free; i++)
+          stubs[12 + i] = make_stub(1960 + 8 * i, allowed_etas[0], 0, 1);
+        seed_index = free;
+      end
+
+      // Pick a seed whose prediction has a low fraction at the station
+      seed = random_seed(700, 1400);
+      cfg.predict_seed(lane, seed, station2_seed, prediction, edge_flag);
+      x = prediction[station];
+      if (edge_flag || x < 3200 || x > 60800 || (x & 31) == 0 || (x & 31) > 15)
+        continue;
+      stubs[station2_seed ? 12 + seed_index : number] = seed;
+
+      // Lay the tied pair on the prediction
+      lower_phi = int'(x >>> 5);
+      upper_phi = lower_phi + 1;
+      first_phi = variant == 0 || variant == 2 ? lower_phi : upper_phi;
+      second_phi = variant == 0 || variant == 3 ? lower_phi : upper_phi;
+      stubs[12 * (station - 1) + first] = make_stub(first_phi, stub_eta(seed), 0, $urandom_range(1, 7));
+      stubs[12 * (station - 1) + second] = make_stub(second_phi, stub_eta(seed), 0, $urandom_range(1, 7));
+
+      // Keep the case only if the model sends exactly this chain with the expected stub
+      predict_now(stubs, 6'b111111, words, dropped);
+      case (station)
+        2: seen = int'(words[0][13:10]);
+        3: seen = int'(words[0][9:6]);
+        default: seen = int'(words[0][5:2]);
+      endcase
+      if (words[0][47:45] == 3'd2 && words[0][44] == station2_seed && int'(words[0][17:14]) == seed_index
+          && seen == wanted && words[1] == '0)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task test_positions();
+    stubs_t stubs;
+    int     chain;
+    int     station;
+    int     group;
+    int     first;
+    int     second;
+    int     variant;
+    bit     b_position;
+    int     lower_group [6] = '{0, 0, 0, 1, 1, 2};
+    int     upper_group [6] = '{1, 2, 3, 2, 3, 3};
+
+    init_run();
+    set_ring_period(4.0);
+    load_config('{5, 10}, '{0, 1, 2, 13, 14, 15}, FIELD_REALISTIC, 1, 2, 8, 0, 0);
+    set_ring_period(RING_NOMINAL_NS);
+    set_run(1);
+    idle_noise = 1;
+
+    // Eighteen crossings a lane, so case k is accepted with parity k mod 2 and takes seed
+    // position A or B by bit 1 of k. Cases 0 to 11 tie every pair of every group of
+    // three, cases 12 to 17 tie the winners of every pair of groups.
+    note("positions: one track a crossing in every seed position, tied within and between groups");
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int k = 0; k < 18; k++) begin
+        if (k < 12) begin
+          group = k / 3;
+          first = 3 * group + (k % 3 == 2 ? 1 : 0);
+          second = 3 * group + (k % 3 == 0 ? 1 : 2);
+        end else begin
+          first = 3 * lower_group[k - 12] + $urandom_range(0, 2);
+          second = 3 * upper_group[k - 12] + $urandom_range(0, 2);
+        end
+        variant = (k + lane) % 4;
+        b_position = (k / 2) % 2 == 1;
+        chain = b_position ? lanes + lane : lane;
+        station = 2 + (k + lane) % 3;
+        if (position_stub(chain) < 0 && station == 2)
+          station = 3 + k % 2;
+        if (!tie_crossing(chain, station, first, second, variant, stubs))
+          fail($sformatf("bench error: no tie case for chain %0d at station %0d, stubs %0d and %0d", chain, station,
+                         first, second));
+        send_spaced(stubs, MARKER_SPACING + (k + lane) % 4);
+      end
+    end
+    wait_drain();
+    check_counters();
+
+    // Let slots retire over long gaps, then reload them at substep 4 or not at all
+    note("positions: retiring slots over long gaps");
+    for (int n = 0; n < 16; n++) begin
+      if (n % 4 < 2) begin
+        muon_crossing(stubs, 12'hFFF, 1, 100, 0);
+      end else begin
+        clear_stubs(stubs);
+        for (int i = 0; i < 12; i++)
+          if ($urandom_range(0, 2) != 0)
+            stubs[12 + i] = random_seed(200, 1800);
+        station2_tracks(stubs, 1);
+      end
+      send_spaced(stubs, $urandom_range(MARKER_SPACING, 140));
+    end
+    wait_drain();
+    set_run(0);
+    check_counters();
+  endtask
+
   // Options and pin values before the clocks start
   function void configure();
     if (!$value$plusargs("test=%s", test_name))
@@ -3052,6 +3205,7 @@ class track_bench;
       "edges": test_edges();
       "duplicates": test_duplicates();
       "latency": test_latency();
+      "positions": test_positions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
