@@ -9,11 +9,12 @@ with a failing case and has been fixed in *Design plan of the sector track
 extrapolator* or in *Interface of the sector track extrapolator*. Rows R1
 to R9 come from the review of the architecture, rows S1 to S4 from a
 second review of the plan. A bench run is named by its ``+test=`` value.
-The status of a row becomes closed once its test or run passes.
+The status gives the run that now covers each row, or says what is still
+open. All twelve bench runs pass at ``LANES`` = 7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 7 30 22 7
+   :widths: 4 27 7 27 20 15
 
    * - id
      - failing case
@@ -27,12 +28,12 @@ The status of a row becomes closed once its test or run passes.
        1.44 ns at SS against about 0.83 ns available.
      - high
      - The bend term joins both products in the carry-save tree of M1 and
-       M2, with one adder at the end of M2. U only saturates and forms x'
-       with one carry-save row and one adder.
-     - placed timing at SS (trial netlist), with the lane loop within 5%
-       of the period, then met at sign-off. ``random`` and ``workload``
+       M2, with one adder at the end of M2, which also saturates b'. F
+       forms 8x + b, and U adds b' to it with one adder and saturates x'.
+     - placed timing at SS (place-3), with the lane loop within 5% of
+       the period, then met at sign-off. ``random`` and ``workload``
        bit-exact against the model.
-     - open
+     - met at placement (place-3, +52.2 ps at SS); sign-off open
    * - R2
      - With markers every 25 cycles the slot wait cycles through 0 to 3,
        so latencies ran from 63 to 66 and frames left 26, 26, 26 and 22
@@ -43,7 +44,7 @@ The status of a row becomes closed once its test or run passes.
        the marker spacing.
      - ``latency``, and ``workload`` with the goals on
        ``latency_cycles`` and ``cycles_per_crossing``
-     - open
+     - covered: runs ``latency`` and ``workload`` pass
    * - R3
      - A short crossing read buffer beats that it never wrote, holding
        stubs from three crossings earlier or from before a core reset,
@@ -54,7 +55,7 @@ The status of a row becomes closed once its test or run passes.
        and the broadcast.
      - ``framing``, with a short crossing into a buffer that held a full
        crossing, and the first short crossing after a core reset
-     - open
+     - covered: run ``framing`` passes
    * - R4
      - A pipelined reset of unequal depth could release a far lane one
        cycle late, so it rotated out of step and its matcher read the
@@ -64,8 +65,8 @@ The status of a row becomes closed once its test or run passes.
        broadcast through pipelines of equal depth, and every unit takes
        the reset at the same depth.
      - ``resets``, with a core reset in mid-traffic released in each slot
-       phase and then tracks in every lane, and ``phases``
-     - open
+       phase and then tracks in every lane, and ``phase``
+     - covered: runs ``phase`` and ``resets`` pass
    * - R5
      - Saturating the position made ghosts at the wedge edges. A seed
        bending out at ``phi`` 20 was clamped at 0 and then matched edge
@@ -74,7 +75,7 @@ The status of a row becomes closed once its test or run passes.
      - The position has 18 bits with two guard bits, and a chain whose
        position saturates is flagged and matches nothing further (see S3).
      - ``edges``, at both wedge edges, bending out and in
-     - open
+     - covered: run ``edges`` passes
    * - R6
      - One muon with stubs in all four stations gave two candidates,
        because its station 2 stub also seeded a chain of its own.
@@ -82,7 +83,7 @@ The status of a row becomes closed once its test or run passes.
      - The selector removes one chain of such a pair (by rank, see S2).
      - ``duplicates``, in which one muon gives exactly one non-empty
        candidate, and several muons share station 2 stubs
-     - open
+     - covered: run ``duplicates`` passes
    * - R7
      - At 9 or 10 lanes, station 1 stubs 8 to 11 from beat 1 could not
        go into the first slot of a crossing with wait 0, since their
@@ -90,9 +91,12 @@ The status of a row becomes closed once its test or run passes.
      - low
      - Seed A positions take only beat 0 stubs and station 2 seeds, for
        every ``LANES`` from 7 to 10.
-     - ``seeds`` and ``phases``, with all twelve station 1 stubs filled
-       in each slot wait, and the RTL elaborated at ``LANES`` 7 and 10
-     - open
+     - ``seeds``, with all twelve station 1 stubs filled, ``positions``,
+       with one track in every seed position and parity, and
+       ``scripts/elaborate_lanes.sh``, which elaborates the RTL at
+       ``LANES`` 7 to 10
+     - covered: runs ``seeds`` and ``positions`` pass, and the RTL
+       elaborates at ``LANES`` 7 to 10
    * - R8
      - A response sent in the taken frame's place could not carry the CRC
        verdict or the core's answer, which come after the frame's last
@@ -103,7 +107,7 @@ The status of a row becomes closed once its test or run passes.
        delay range and the master's timeout.
      - ``ring``, with the response delay range, bad CRC with no write and
        rejected accesses
-     - open
+     - covered: run ``ring`` passes
    * - R9
      - Claimed: the revision B output budget of 500 ps could not be met
        from a central output register on a frozen tree, because its
@@ -113,7 +117,7 @@ The status of a row becomes closed once its test or run passes.
        and the port registers are held near that mean, so insertion delay
        does not enter the budget.
      - base layout timed at the revision B budgets
-     - open
+     - open: not run yet
    * - S1
      - Revision B could sign off on the locked limits of 0.45 ns in and
        0.40 ns out while missing its own budgets of 0.55 ns and 0.50 ns
@@ -124,7 +128,7 @@ The status of a row becomes closed once its test or run passes.
        ECO layout at both corners.
      - the revision B configuration and its timing run (not built yet,
        since the ECO comes later)
-     - open
+     - open: not run yet
    * - S2
      - Duplicate removal deleted a station 2 chain whenever a station 1
        chain matched its seed stub, so a noise station 1 chain with one
@@ -134,7 +138,7 @@ The status of a row becomes closed once its test or run passes.
      - Of such a pair the lower-ranked chain is removed (*Interface of
        the sector track extrapolator*, "Selection").
      - ``duplicates``
-     - open
+     - covered: run ``duplicates`` passes
    * - S3
      - The edge flag was set when a prediction left the wedge, so stubs
        inside the window near either wedge edge were lost.
@@ -142,7 +146,7 @@ The status of a row becomes closed once its test or run passes.
      - The flag is set only when the position saturates (*Interface of
        the sector track extrapolator*, "Track extrapolation").
      - ``edges``
-     - open
+     - covered: run ``edges`` passes
    * - S4
      - The overrun rule did not say from which earlier marker the 25
        cycles count.
@@ -152,7 +156,7 @@ The status of a row becomes closed once its test or run passes.
        marker at 25 is accepted (*Interface of the sector track
        extrapolator*, "Crossings").
      - ``framing``
-     - open
+     - covered: run ``framing`` passes
 
 The review also worked these through and found them sound: the slot
 schedule over random marker spacings of 25 cycles or more, the three stub
@@ -161,5 +165,15 @@ alone and both together, the 100 ns minimum reset, the shift mode, the
 area, outline and pin arithmetic, the multiplier, matcher, ranking and
 broadcast stage budgets, and the input budgets at 450 and 550 ps. The IR
 drop could not be checked from the architecture alone. The plan now gives
-the planned strap widths and pitches, and the drop analysis at sign-off
-covers it.
+the power grid as built, an estimate at place-3 gives 15.0 mV of static
+drop against the limit of 21 mV, and the drop analysis at sign-off covers
+it.
+
+R1 needs the base layout with its clock tree and routing before it can
+close. R9 needs the base layout timed at the revision B budgets, which has
+not been run. S1 belongs to the revision B configuration, which is not
+built yet. With 16-bit bend and twelve substeps a saturated position can
+never come back within a window, so the edge flag of R5 and S3 changes no
+output (*Design plan of the sector track extrapolator*, "Substep loop"),
+and the ``edges`` run checks that tracks near both wedge edges keep their
+matches.

@@ -10,20 +10,30 @@ time and test the copies at chip level. Port functions and registers are
 specified in *Interface of the sector track extrapolator*, and the layout
 in *Design plan of the sector track extrapolator*.
 
-Pins and edges
---------------
+Outline and pins
+----------------
+
+Each copy is built with ``LANES`` = 7 and contains eight SRAM macros, seven
+field maps and the pT table. The die is 263.52 x 131.76 um with the long
+edge north, around a core of 254.88 x 127.44 um. The block's supply pins
+are the M8 and M9 straps of its grid, 1.6 um wide, one VDD and VSS pair per
+21.6 um. Signals use M2 to M7, and M5 to M7 cross the macros.
 
 The stub and candidate buses are on the north edge on M5, in the link
-hub's pin order. Ring, clocks, resets and scan are on the west edge on M4.
-Pins are at least four tracks apart. The order and the planned spans are
-given in the plan, section "Floorplan", and the exact positions are in the
-block's LEF. Place each copy so that its north edge faces the link hub and
+hub's pin order, eight tracks (0.384 um) apart. The stub bus spans 35.6 to
+109.7 um from the west edge and the candidate bus 119.3 to 144.3 um.
+Ring, clocks, resets and scan are on the west edge on M4, four tracks
+(0.192 um) apart. The core clock, reset and test pins sit at mid-height,
+the ring group between 95.1 and 100.3 um from the south edge, and each core
+scan chain's pins next to its own band. The order and positions of every
+group are given in the plan, section "Floorplan", and the block's LEF will
+carry them. Place each copy so that its north edge faces the link hub and
 its west edge faces the ring and the clock and test distribution.
 
 In revision B the candidate bus moves to the east end of the north edge in
-descending bit order. Every other pin stays where it is, so the base
-revision's placement of the copies still holds (plan, section "Revision
-B").
+descending bit order, within the free stretch east of the pT SRAM. Every
+other pin stays where it is, so the base revision's placement of the copies
+still holds (plan, section "Revision B").
 
 Port timing
 -----------
@@ -64,13 +74,15 @@ The budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. An input delay of 450 ps means that the
 stub data must be stable at the block's pins 450 ps after the clock edge
 as it reaches the block's registers on average. The block's clock insertion
-delay (planned about 300 ps) is therefore yours to balance. The Liberty
+delay (planned about 300 ps, since the clock tree is not built yet) is
+therefore yours to balance. The Liberty
 view carries it in every arc from ``clk_core``, so a chip-level timing run
 with that view accounts for it without further margin. The Liberty view
 does not include a driving cell on the clock pin, so you add your own.
 
-Every output is driven directly by a register. ``cand_data`` is zero
-whenever ``cand_valid`` is low, and neither stream has back-pressure.
+Every functional output is driven by a register through a port buffer.
+``cand_data`` is zero whenever ``cand_valid`` is low, and neither stream
+has back-pressure.
 
 Clocks and resets
 -----------------
@@ -89,6 +101,9 @@ Bring a copy up in this order:
 4. With ``run`` at 0, load the field maps, the pT table and the window
    tables over the ring. The all-lanes addresses write every lane at once.
 5. Write ``run`` to 1, then send crossings.
+
+The ``identity`` register reads 0x54450107, the 7 being ``LANES``, and
+lane numbers 0 to 6 are valid in field map and window table addresses.
 
 Either reset may also be applied alone, for at least 100 ns. A core reset
 drops the crossings in flight and clears ``run``, but keeps the tables. A
@@ -138,17 +153,20 @@ Scan
 Eight core chains run from ``scan_in[n]`` to ``scan_out[n]`` on
 ``clk_core``, and one ring chain from ``scan_ring_in`` to
 ``scan_ring_out`` on ``clk_ring``. Chains do not mix clocks, so they need
-no lockup latches. Planned chain lengths are in the plan, section
-"Clocks, resets and modes". In the shift mode ``test_mode`` connects the
+no lockup latches. Each core chain holds 1,567 flops and the ring chain
+139, so a core load takes 1,567 shift cycles, about 15.7 us at 100 MHz.
+These lengths are from the placed design and can change by a few flops
+until the layout is final. In the shift mode ``test_mode`` connects the
 reset pins straight to the logic in place of the synchronizers, and
-``scan_enable`` opens every clock gate. The synchronizer stages are the
+``scan_enable`` opens every clock gate. The 18 synchronizer flops are the
 only flops outside the chains. Hold both test pins at 0 in functional use.
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views for each revision, in
-``build/handoff/track_extrapolator/`` for the base and
+The views are built once the layout is routed and signed off, which has
+not happened yet. ``make handoff`` is planned to build them for each
+revision, in ``build/handoff/track_extrapolator/`` for the base and
 ``build/handoff/track_extrapolator_revb/`` for revision B.
 
 .. list-table::
@@ -176,5 +194,8 @@ The kit's SRAM macros (``fakeram7_256x32`` and ``fakeram_256x64``) have
 typical views only. Every timing figure of a path that starts or ends at
 an SRAM is therefore an estimate, derated by 10% at both corners. The port
 arcs in the Liberty view do not pass through an SRAM, since both port
-registers are flops. The power and IR drop figures take 1.2 mW for each
-macro, an assumed figure rather than one from the macros' views.
+registers are flops. The sign-off power and IR drop figures will take
+1.2 mW for each macro, an assumed figure rather than one from the macros'
+views. The estimate at placement took the macros' typical views instead,
+about 2.8 mW each, and gave a static drop of 15.0 mV on VDD and 14.1 mV on
+VSS against the limit of 21 mV.
