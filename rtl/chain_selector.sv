@@ -214,7 +214,7 @@ module chain_selector #(
   assign present_now = |pick[0];
   assign read_address = {record_now[CURVATURE +: 4], record_now[PATTERN +: 3], record_now[STATION2]};
 
-  // pT table, shared with the ring while the pipeline is idle
+  // pT table, also used by the ring while the pipeline is idle
   logic [63:0] table_data;
 
   sram_256x64 pt_table (

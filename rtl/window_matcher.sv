@@ -214,7 +214,7 @@ module window_matcher (
     distance_window <= table_word;
   end
 
-  // m1: window bounds, shared by all stubs. A stub is in the window when
+  // m1: window bounds, common to all stubs. A stub is in the window when
   // x_hi - W + (x_lo != 0) <= phi <= x_hi + W, with x = 32 x_hi + x_lo. The
   // lower test appends ~fraction to phi and 1 to the bound to fold in the +1.
   logic signed [12:0] position_high;

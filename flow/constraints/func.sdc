@@ -67,7 +67,10 @@ set_output_delay {*}$ring_edge -min 0 [get_ports scan_ring_out]
 
 # Resets
 # Bound the asynchronous reset pins to one core period, because they clear
-# their synchronizers at once and no clock times them.
+# their synchronizers at once. The zero input delay only names a clock for
+# the flow's check_setup; the maximum delay below is what times them.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_ring_n]
 # Drop the hold checks of the reset pins, because each synchronizer releases

@@ -68,6 +68,8 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 # Resets
 # Bound the asynchronous reset pins to one core period, as in the functional
 # mode. With test_mode high they also reach the reset registers directly.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_ring_n]
 # Drop the hold checks of the reset pins, because the tester holds them

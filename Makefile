@@ -1,0 +1,4 @@
+# Track extrapolator
+
+include flow/flow.mk
+include ci.mk
