@@ -3,8 +3,10 @@
 CI_BUILD   := build/ci
 CI_CONFIG  := signoff/track_extrapolator.toml
 CI_RESULTS := $(CI_BUILD)/results.txt
+CI_CHECKS  := lock,design,bench,coverage,mutants
 
-# Run one named check, record its outcome, and go on; $(1) name, $(2) command
+# Run one named check, record its outcome, and go on; $(1) name, $(2) command.
+# Commas in a command would split the call's arguments, so lists go in variables.
 define ci_step
 	@mkdir -p $(CI_BUILD)
 	@echo "ci: $(1)"
@@ -26,7 +28,7 @@ ci-start:
 # Sign-off's lock, design, bench, coverage and mutants
 ci-function:
 	$(call ci_step,lock,signoff lock)
-	$(call ci_step,function,signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function \
+	$(call ci_step,function,signoff run $(CI_CONFIG) --only $(CI_CHECKS) --out $(CI_BUILD)/function \
 	  && grep -q '"verdict": "PARTIAL"' $(CI_BUILD)/function/report.json)
 
 # Every legal lane count elaborates
