@@ -14,7 +14,7 @@ define ci_step
 	  echo "$(1) passed" >> $(CI_RESULTS); echo "ci: $(1) passed"; \
 	else \
 	  echo "$(1) failed" >> $(CI_RESULTS); echo "ci: $(1) FAILED, last lines of $(CI_BUILD)/$(1).log:"; \
-	  tail -n 25 $(CI_BUILD)/$(1).log; \
+	  tail -n 25 $(CI_BUILD)/$(1).log || true; \
 	fi
 endef
 
