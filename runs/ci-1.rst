@@ -1,0 +1,42 @@
+ci-1
+====
+
+``bash .ci/run`` on a fresh clone of commit b2d961c, with an empty home
+folder and ``CI=true``, as CI runs it. It took 26 min 53 s of wall time.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        16 of 16 items passed, 63 s
+    PASS  coverage     3 of 3 items passed, 64 s
+    PASS  mutants      2 of 2 items passed, 222 s
+    figures: bench_latency_cycles=66 bench_cycles_per_crossing=25 ...
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 23 s
+            note: only taps were judged, by the rows and by the 84200 of 84368 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 182 s
+    PASS  constrained  19 of 19 items passed, 183 s
+            note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_ring_n
+    PASS  sdc          21 of 21 items passed, 184 s
+    figures: timed_endpoints=51678 exceptions=20 excepted_endpoints=380 max_delays_ns=1
+
+    lock passed
+    function passed
+    elaborate passed
+    flow passed
+    floorplan_cases passed
+    early passed
+    6 passed, 0 failed
+
+The flow stages took 468 s (synthesis), 30 s (floorplan), 149 s (power
+grid), 36 s (scan swap), 417 s (global placement) and 42 s (scan stitch).
+The second block is ``signoff run --early`` on the stitched, globally placed
+database. The mutation draw left the same three survivors as function-1,
+which change no output (see function-1).
+
+A first attempt at commit 7a8a788 passed its function step after running
+only the lock check, because make split the check list at its commas. Commit
+b2d961c moved the list into a variable; ci-1 is the first run that ran
+every check.
