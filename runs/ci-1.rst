@@ -40,3 +40,11 @@ A first attempt at commit 7a8a788 passed its function step after running
 only the lock check, because make split the check list at its commas. Commit
 b2d961c moved the list into a variable; ci-1 is the first run that ran
 every check.
+
+ci-2
+----
+
+The same on a fresh clone of commit 724c673, which added the README, the run
+records and the open items: 23 min 27 s, ``6 passed, 0 failed``, with the
+same bench figures, the same three surviving mutants and the same early
+verdict.

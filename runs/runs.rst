@@ -90,6 +90,16 @@ overflow or DRC figure.
      - not routed
      - 
      - `ci-1 <ci-1.rst>`_
+   * - ci-2
+     - 724c673
+     - as ci-1
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - `ci-2 <ci-1.rst>`_
 
 Place-1 to place-3 ran the flow scripts before they were committed, with a
 working copy of the constraints that gave the reset pins their input delays.
