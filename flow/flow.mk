@@ -130,6 +130,50 @@ $(eval $(call flow_stage,scan_stitch,global_place,5_global_place.odb,6_scan_stit
 $(eval $(call flow_stage,repair,scan_stitch,6_scan_stitch.odb,7_repair.odb,$(REPAIR_SETTINGS)))
 $(eval $(call flow_stage,detail_place,repair,7_repair.odb,8_detail_place.odb,))
 
+# Clock trees
+export CTS_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_L
+export CTS_BUFFERS          ?= BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     ?= 20
+export CTS_CLUSTER_DIAMETER ?= 50
+CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+$(eval $(call flow_stage,cts,detail_place,8_detail_place.odb,9_cts.odb,$(CTS_SETTINGS)))
+
+# Timing repair on the trees
+export HOLD_SLACK_MARGIN   ?= 10
+export HOLD_BUFFER_PERCENT ?= 20
+CTS_REPAIR_SETTINGS = $(REPAIR_SETTINGS) HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+$(eval $(call flow_stage,cts_repair,cts,9_cts.odb,10_cts_repair.odb,$(CTS_REPAIR_SETTINGS)))
+
+# Global routing
+export ROUTING_ADJUSTMENT ?= 0.25
+GLOBAL_ROUTE_SETTINGS = $(CTS_REPAIR_SETTINGS) ROUTING_ADJUSTMENT
+$(eval $(call flow_stage,global_route,cts_repair,10_cts_repair.odb,11_global_route.odb,$(GLOBAL_ROUTE_SETTINGS)))
+
+# Detailed routing runs on twelve threads, always twelve, so that it repeats
+ROUTE_CORES := 12
+export ROUTE_ITERATIONS ?= 64
+$(FLOW_STAMPS)/detail_route.sum: $(FLOW_STAMPS)/global_route.sum flow-force
+	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/detail_route.tcl; \
+	  echo 'ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(ROUTE_CORES)')
+
+$(FLOW_RESULTS)/12_detail_route.odb: $(FLOW_STAMPS)/detail_route.sum | $(FLOW_RESULTS)/11_global_route.odb
+	@rm -f $@
+	$(call flow_openroad,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl,NUM_CORES=$(ROUTE_CORES))
+
+# Fill, final database, netlist, parasitics and GDS
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/detail_route.sum flow-force
+	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC))
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_RESULTS)/12_detail_route.odb
+	@rm -f $@ $(FLOW_RESULTS)/6_final.gds
+	$(call flow_openroad,final,$(FLOW_SCRIPTS)/final.tcl)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	@echo "flow: gds"
+	@rm -f $@ $(FLOW_RESULTS)/6_1_merged.gds
+	$(FLOW_ORFS) do-gds > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@test -s $@
+
 # Reports and placement picture of the placed design
 $(FLOW_STAMPS)/report.sum: $(FLOW_STAMPS)/detail_place.sum flow-force
 	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/picture.py)
@@ -145,7 +189,7 @@ FLOW_CHECK = $(call flow_openroad,check_floorplan,$(FLOW_ROOT)/scripts/check_flo
   CHECK_ODB=$(1) CHECK_UTILIZATION_ODB=$(FLOW_RESULTS)/4_scan_swap.odb)
 
 .PHONY: flow-synth flow-cells flow-check flow-floorplan flow-power flow-scan-swap flow-global-place \
-  flow-scan-stitch flow-repair flow-detail-place flow-report flow-ci flow-clean
+  flow-scan-stitch flow-repair flow-detail-place flow-cts flow-cts-repair flow-global-route flow-detail-route flow-final flow-gds flow-report flow-ci flow-clean
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-cells: $(FLOW_REPORTS)/cells_by_unit.txt
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -155,6 +199,12 @@ flow-global-place: $(FLOW_RESULTS)/5_global_place.odb
 flow-scan-stitch: $(FLOW_RESULTS)/6_scan_stitch.odb
 flow-repair: $(FLOW_RESULTS)/7_repair.odb
 flow-detail-place: $(FLOW_RESULTS)/8_detail_place.odb
+flow-cts: $(FLOW_RESULTS)/9_cts.odb
+flow-cts-repair: $(FLOW_RESULTS)/10_cts_repair.odb
+flow-global-route: $(FLOW_RESULTS)/11_global_route.odb
+flow-detail-route: $(FLOW_RESULTS)/12_detail_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.odb
+flow-gds: $(FLOW_RESULTS)/6_final.gds
 flow-report: $(FLOW_REPORTS)/placement.png
 
 flow-check: $(FLOW_RESULTS)/8_detail_place.odb
