@@ -1,4 +1,7 @@
 # Track extrapolator
 
 include flow/flow.mk
+include checks_layout.mk
+include checks_netlist.mk
+include signoff.mk
 include ci.mk

@@ -1,0 +1,48 @@
+# Sign-off and the project's own checks on the final layout
+
+SIGNOFF_BUILD   := build/checks
+SIGNOFF_RESULTS := $(SIGNOFF_BUILD)/signoff_results.txt
+FINAL_ODB       ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST   ?= $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF      ?= $(FLOW_RESULTS)/6_final.spef
+
+# Run one named check, record its outcome and go on; $(1) name, $(2) command
+define signoff_step
+	@mkdir -p $(SIGNOFF_BUILD)
+	@echo "signoff: $(1)"
+	@if ( $(2) ) > $(SIGNOFF_BUILD)/$(1).log 2>&1; then \
+	  echo "$(1) passed" >> $(SIGNOFF_RESULTS); echo "signoff: $(1) passed"; \
+	else \
+	  echo "$(1) failed" >> $(SIGNOFF_RESULTS); echo "signoff: $(1) FAILED, last lines of $(SIGNOFF_BUILD)/$(1).log:"; \
+	  tail -n 15 $(SIGNOFF_BUILD)/$(1).log || true; \
+	fi
+endef
+
+.PHONY: signoff signoff-layout signoff-command signoff-own signoff-summary
+signoff: signoff-layout
+	@mkdir -p $(SIGNOFF_BUILD)
+	@rm -f $(SIGNOFF_RESULTS)
+	@$(MAKE) --no-print-directory signoff-command signoff-own
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The routed database, netlist and GDS
+signoff-layout: $(FLOW_RESULTS)/6_final.gds
+
+# The sign-off command, every check in both modes
+signoff-command:
+	$(call signoff_step,signoff,signoff run $(CI_CONFIG))
+
+# Own checks of the targets that the command does not measure, each
+# followed by its bad cases
+signoff-own:
+	$(call signoff_step,layout,$(MAKE) --no-print-directory check-layout FINAL_ODB=$(FINAL_ODB))
+	$(call signoff_step,clocks,$(MAKE) --no-print-directory check-clocks FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF))
+	$(call signoff_step,revb_base,$(MAKE) --no-print-directory check-revb-base FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF))
+	$(call signoff_step,layout_cases,$(MAKE) --no-print-directory check-layout-cases FINAL_ODB=$(FINAL_ODB))
+	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory check-scan-shift FINAL_NETLIST=$(FINAL_NETLIST))
+	$(call signoff_step,reset_four_state,$(MAKE) --no-print-directory check-reset-four-state FINAL_NETLIST=$(FINAL_NETLIST))
+	$(call signoff_step,netlist_cases,$(MAKE) --no-print-directory check-netlist-cases FINAL_NETLIST=$(FINAL_NETLIST))
+
+signoff-summary:
+	@passed=$$(grep -c ' passed$$' $(SIGNOFF_RESULTS)); failed=$$(grep -c ' failed$$' $(SIGNOFF_RESULTS)); \
+	  cat $(SIGNOFF_RESULTS); echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
