@@ -7,7 +7,7 @@ if { ![grt::have_routes] } {
   stage_error "the database holds no global routes"
 }
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route \
   -output_drc $::env(REPORTS_DIR)/route_drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
