@@ -171,6 +171,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_RESULTS)/12_detai
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	@echo "flow: gds"
 	@rm -f $@ $(FLOW_RESULTS)/6_1_merged.gds
+	@mkdir -p $(FLOW_LOGS)
 	$(FLOW_ORFS) do-gds > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 	@test -s $@
 

@@ -3,14 +3,8 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage final $::env(RESULTS_DIR)/12_detail_route.odb
 
-# Fill the rows with LVT fillers, which keeps the SLVT share to logic
-set fillers {}
-foreach name $::env(FILL_CELLS) {
-  if { [string match *_L $name] } {
-    lappend fillers $name
-  }
-}
-filler_placement $fillers
+# Fill the rows; each Vt needs fillers of its own implant beside it
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_supplies
 
