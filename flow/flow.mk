@@ -160,11 +160,31 @@ $(FLOW_RESULTS)/12_detail_route.odb: $(FLOW_STAMPS)/detail_route.sum | $(FLOW_RE
 	@rm -f $@
 	$(call flow_openroad,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl,NUM_CORES=$(ROUTE_CORES))
 
+# Parasitics of the routed design for the repair that follows
+$(FLOW_STAMPS)/extract.sum: $(FLOW_STAMPS)/detail_route.sum flow-force
+	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/extract.tcl)
+
+$(FLOW_RESULTS)/12_detail_route.spef: $(FLOW_STAMPS)/extract.sum | $(FLOW_RESULTS)/12_detail_route.odb
+	@rm -f $@
+	$(call flow_openroad,extract,$(FLOW_SCRIPTS)/extract.tcl)
+
+# Repair on the routed design: scan output buffers and the last hold misses.
+# It routes again, so it takes the router's thread count.
+export SCAN_OUT_BUFFER ?= BUFx2_ASAP7_75t_L
+export ECO_HOLD_MARGIN ?= 5
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/extract.sum flow-force
+	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC); \
+	  echo 'SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(ROUTE_CORES)')
+
+$(FLOW_RESULTS)/13_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_RESULTS)/12_detail_route.spef
+	@rm -f $@
+	$(call flow_openroad,eco,$(FLOW_SCRIPTS)/eco.tcl,NUM_CORES=$(ROUTE_CORES))
+
 # Fill, final database, netlist, parasitics and GDS
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/detail_route.sum flow-force
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.sum flow-force
 	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC))
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_RESULTS)/12_detail_route.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_RESULTS)/13_eco.odb
 	@rm -f $@ $(FLOW_RESULTS)/6_final.gds
 	$(call flow_openroad,final,$(FLOW_SCRIPTS)/final.tcl)
 
@@ -190,7 +210,7 @@ FLOW_CHECK = $(call flow_openroad,check_floorplan,$(FLOW_ROOT)/scripts/check_flo
   CHECK_ODB=$(1) CHECK_UTILIZATION_ODB=$(FLOW_RESULTS)/4_scan_swap.odb)
 
 .PHONY: flow-synth flow-cells flow-check flow-floorplan flow-power flow-scan-swap flow-global-place \
-  flow-scan-stitch flow-repair flow-detail-place flow-cts flow-cts-repair flow-global-route flow-detail-route flow-final flow-gds flow-report flow-ci flow-clean
+  flow-scan-stitch flow-repair flow-detail-place flow-cts flow-cts-repair flow-global-route flow-detail-route flow-eco flow-final flow-gds flow-report flow-ci flow-clean
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-cells: $(FLOW_REPORTS)/cells_by_unit.txt
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -204,6 +224,7 @@ flow-cts: $(FLOW_RESULTS)/9_cts.odb
 flow-cts-repair: $(FLOW_RESULTS)/10_cts_repair.odb
 flow-global-route: $(FLOW_RESULTS)/11_global_route.odb
 flow-detail-route: $(FLOW_RESULTS)/12_detail_route.odb
+flow-eco: $(FLOW_RESULTS)/13_eco.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-gds: $(FLOW_RESULTS)/6_final.gds
 flow-report: $(FLOW_REPORTS)/placement.png

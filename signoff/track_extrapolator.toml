@@ -16,6 +16,12 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Candidate beat bits 1:0 are zero in every beat
+[[allow]]
+what = "constant_output"
+names = ["cand_data[0]", "cand_data[1]"]
+reason = "bits 1:0 of a candidate beat carry no field and are always zero (candidate beat layout in the interface specification)"
+
 # Modes
 [[mode]]
 name = "func"

@@ -11,6 +11,23 @@ def main(gds, properties, image, width):
     view.load_layout(gds, True)
     view.load_layer_props(properties)
     view.max_hier()
+
+    # Show the signal layers M2 to M7 only; the supply straps on M8 and M9
+    # cover the whole core
+    colors = {20: 0x3060ff, 30: 0xff4040, 40: 0x30c030, 50: 0xffa020, 60: 0xc040ff, 70: 0x20d0d0}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        number = properties.source_layer
+        properties.visible = number in colors
+        if number in colors:
+            properties.fill_color = colors[number]
+            properties.frame_color = colors[number]
+            properties.dither_pattern = 0
+        view.set_layer_properties(layer, properties)
+        layer.next()
+    view.set_config("background-color", "#000000")
+    view.set_config("text-visible", "false")
     view.zoom_fit()
 
     # Keep the height in the die's proportion
