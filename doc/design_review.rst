@@ -33,7 +33,8 @@ open. All twelve bench runs pass at ``LANES`` = 7.
      - placed timing at SS (place-3), with the lane loop within 5% of
        the period, then met at sign-off. ``random`` and ``workload``
        bit-exact against the model.
-     - met at placement (place-3, +52.2 ps at SS); sign-off open
+     - met at sign-off: setup at SS in both modes on the routed layout
+       (signoff-1 on route-1, +12.3 ps in ``func``)
    * - R2
      - With markers every 25 cycles the slot wait cycles through 0 to 3,
        so latencies ran from 63 to 66 and frames left 26, 26, 26 and 22
@@ -117,7 +118,8 @@ open. All twelve bench runs pass at ``LANES`` = 7.
        and the port registers are held near that mean, so insertion delay
        does not enter the budget.
      - base layout timed at the revision B budgets
-     - open: not run yet
+     - covered: on the extracted route-1 layout the stub inputs keep
+       219.1 ps and the candidate outputs 233.1 ps of setup slack at SS
    * - S1
      - Revision B could sign off on the locked limits of 0.45 ns in and
        0.40 ns out while missing its own budgets of 0.55 ns and 0.50 ns
@@ -169,9 +171,7 @@ the power grid as built, an estimate at place-3 gives 15.0 mV of static
 drop against the limit of 21 mV, and the drop analysis at sign-off covers
 it.
 
-R1 needs the base layout with its clock tree and routing before it can
-close. R9 needs the base layout timed at the revision B budgets, which has
-not been run. S1 belongs to the revision B configuration, which is not
+R1 and R9 were closed on the routed layout of route-1. S1 belongs to the revision B configuration, which is not
 built yet. With 16-bit bend and twelve substeps a saturated position can
 never come back within a window, so the edge flag of R5 and S3 changes no
 output (*Design plan of the sector track extrapolator*, "Substep loop"),

@@ -473,7 +473,11 @@ a scan flop in place of every flop, adds the macros and rounds the core
 height to a multiple of 2.16 um (eight rows, and a whole number of M4
 tracks so that a macro flush with either core edge keeps its pins on
 track). The core sits 4.32 um inside the die on the west and east and
-2.16 um on the south and north. The outline is fixed at RTL freeze.
+2.16 um on the south and north.
+
+The RTL was frozen at commit 7a8a788, and with it the outline: a die of
+263.52 x 131.76 um around a core of 254.88 x 127.44 um (32,481.9 um2).
+Later RTL changes must fit this outline.
 
 .. list-table::
    :header-rows: 1
@@ -677,27 +681,60 @@ estimate.
 Clocking
 --------
 
-Clock tree synthesis has not been run, and this section is the plan for
-it. Placement and its timing use ideal clocks, with clock wires estimated
-on M5.
-
 ``clk_core`` enters at the middle of the west edge. One tree serves every
-register, the 15 clock gates of the stub store and the SRAM clock pins. The
-SRAM clock pins are disconnected before tree synthesis and then hung on the
-register tree as ordinary sinks, so that each SRAM is clocked with the
-flops around it. This avoids the separate macro tree, which would clock the
-SRAMs well before their lanes and fill the channels with hold buffers. The
-trunk from the pin to the centre and on to the units uses a non-default
-rule of double width and double spacing. The planned insertion delay is
-about 300 ps.
+register, the 15 clock gates of the stub store and the eight SRAM clock
+pins. The tree is built from BUFx12 buffers with sink clusters of at most
+20 flops within 50 um, and its wires are estimated on M5, whose resistance
+is well below the platform's default clock wire. The root nets carry the
+tree builder's non-default rule of double spacing.
 
-The port budgets count from the mean clock arrival at the registers. The
-input register and the candidate output register are therefore held near
-that mean, within the sign-off bound on port-register skew, and the
-insertion delay does not enter the budget.
+The SRAM clock pins are disconnected before tree synthesis and then hung on
+the nearest leaf of the register tree that no clock gate drives, so that
+each SRAM is clocked with the flops around it. This avoids the separate
+macro tree, which would clock the SRAMs well before their lanes and fill
+the channels with hold buffers. Each SRAM's leaf driver lies 2 to 11 um
+from its clock pin.
 
-``clk_ring`` has a small tree of its own, from its pin at the west edge to
+After the tree the constraints are read again with the tree built, so the
+port budgets count from the mean clock arrival at the registers, and
+setup and hold are repaired. The test controls are left free during
+repair, so the shift paths get their hold buffers too.
+
+``clk_ring`` enters at the west edge and has a small tree of its own, to
 the ring unit.
+
+The table gives the insertion delay at the register clock pins, from the
+clock port, on the extracted route-1 layout. Each arrival is the mean of
+the early and late arrival, so the derates cancel. The spread is the
+largest minus the smallest. Both modes give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` registers, min / mean / max
+     - spread
+     - SRAM clock pins, mean
+     - ``clk_ring`` registers, mean
+     - spread
+   * - SS
+     - 301.0 / 317.6 / 337.6 ps
+     - 36.6 ps
+     - 333.0 ps
+     - 105.0 ps
+     - 11.7 ps
+   * - TT
+     - 220.1 / 238.2 / 256.5 ps
+     - 36.4 ps
+     - 250.8 ps
+     - 79.8 ps
+     - 10.6 ps
+   * - FF
+     - 175.0 / 193.1 / 210.9 ps
+     - 35.9 ps
+     - 204.0 ps
+     - 65.8 ps
+     - 10.4 ps
 
 Sizes and margins
 -----------------
@@ -754,9 +791,10 @@ pins.
 
 At place-3, with ideal clocks and the base budgets, no port path is among
 the 50 worst ``clk_core`` endpoints, whose slack ends at 97.2 ps. The
-margins above stay planned until the clock tree exists. The revision B
-output path is the tightest. It is timed on the base layout before RTL
-freeze (see `Verification`_).
+revision B output path was planned as the tightest. On the extracted
+route-1 layout, with the revision B budgets of 550 ps in and 500 ps out,
+the worst stub input path has 219.1 ps of setup slack at SS and the worst
+candidate output path 233.1 ps (see `Verification`_).
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -906,33 +944,64 @@ write replaces before ranking.
 
 The ``signoff`` command runs the bench on the RTL and the netlists, with
 coverage and mutants, and judges equivalence, crossings, timing, layout and
-the power grid. The project's own scripts measure what it does not:
+the power grid. The project's own scripts measure what it does not. Each is
+run by ``make signoff`` and has bad cases that it must fail with a given
+message.
 
-* utilization, keep-outs, pin sides and order, macro orientation, chains
-  and routing layers, held against this plan in CI on the placed database,
-  and seen to fail on three bad cases (a chain that mixes clocks, a flipped
-  macro and swapped pins),
-* the Vt mix, reported at placement (SLVT 12.7% of cells at place-3,
-  against at most 35%),
-* every legal ``LANES`` from 7 to 10 elaborated in CI, since the bench
-  cannot override parameters and the seed map must hold across the whole
-  range.
+.. list-table::
+   :header-rows: 1
 
-Still to be written, since they need the clock tree, the final netlist or
-the ECO:
+   * - check
+     - script
+     - bad cases
+   * - outline frozen and 2:1, utilization reported (cells, taps and
+       macros over the core)
+     - ``scripts/check_outline.tcl``
+     - a narrower core, a wider die
+   * - SLVT share at most 35% of standard cells (taps and fill left out)
+     - ``scripts/check_vt_mix.tcl``
+     - cells swapped to SLVT past 40%
+   * - keep-outs, pin sides and order, macro orientation, chains, routing
+       layers, on the placed database in CI and on the final one
+     - ``scripts/check_floorplan.tcl``
+     - a chain that mixes clocks, a flipped macro, swapped pins, a clock
+       pin on the north edge, two candidate bits swapped
+   * - clock insertion and skew by clock, corner and mode, with every sink
+       on a built tree
+     - ``scripts/check_clocks.tcl``
+     - the ring tree removed, an SRAM clock pin left open
+   * - the base layout at the revision B budgets, both buses timed
+     - ``scripts/check_revb_base.tcl``
+     - a candidate output with its driver cut
+   * - scan shift through all nine chains of the final netlist
+     - ``scripts/scan_shift.py``
+     - a broken chain, two chains crossed, a ring chain through core
+       flops, a clock gate held closed
+   * - no output unknown after reset, four-state, in Icarus
+     - ``scripts/reset_four_state.sh``
+     - ``cand_valid`` left undriven, ``ring_out_valid`` without reset
 
-* clock skew and insertion delay,
-* a scan shift simulation through every chain,
-* a four-state simulation in Icarus in which no control output is unknown
-  after reset,
-* the ECO's count of added, resized or moved instances.
+Every legal ``LANES`` from 7 to 10 is elaborated in CI, since the bench
+cannot override parameters and the seed map must hold across the whole
+range. The SDC sets no limit on clock slew, so the project has no own
+clock slew check, and the sign-off command judges the clock pins' slew. The
+ECO's count of added, resized or moved instances belongs to revision B,
+which is not built yet.
 
-Before RTL freeze two layout runs check the plan's budgets:
+The scan outputs may stay unknown after a functional reset, because they
+carry no function in that mode. Every other output, data included, must be
+known and zero while no traffic arrives.
+
+Two layout runs check the plan's budgets:
 
 * Placed timing at SS. At place-3, with ideal clocks, 5% OCV and 30 ps
   uncertainty, setup WNS is +52.2 ps with no failing path, on a path from
   the ring's request address to a matcher's registered ring port. The lane
-  loop is not among the 50 worst endpoints. Timing must still be met at
-  sign-off.
+  loop is not among the 50 worst endpoints.
 * The base layout timed at the revision B budgets, 550 ps in and 500 ps
-  out. This run has not been made yet.
+  out, on the extracted route-1 layout. Both buses keep their margin: the
+  worst stub input path has 219.1 ps of setup slack at SS and 5.1 ps of
+  hold at FF, the worst candidate output path 233.1 ps and 45.2 ps. The
+  design's worst paths at these budgets are the same as at the base ones
+  (+12.3 ps of setup at SS, -3.2 ps of hold at FF). Review finding R9 is
+  therefore not a fault.

@@ -169,7 +169,9 @@ $(FLOW_RESULTS)/12_detail_route.spef: $(FLOW_STAMPS)/extract.sum | $(FLOW_RESULT
 	$(call flow_openroad,extract,$(FLOW_SCRIPTS)/extract.tcl)
 
 # Repair on the routed design: scan output buffers and the last hold misses.
-# It routes again, so it takes the router's thread count.
+# It routes again, so it takes the router's thread count. Its detailed
+# routing has not converged yet, so the final stage still reads the routed
+# database before it.
 export SCAN_OUT_BUFFER ?= BUFx2_ASAP7_75t_L
 export ECO_HOLD_MARGIN ?= 5
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/extract.sum flow-force
@@ -181,10 +183,10 @@ $(FLOW_RESULTS)/13_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_RESULTS)/12_detail_r
 	$(call flow_openroad,eco,$(FLOW_SCRIPTS)/eco.tcl,NUM_CORES=$(ROUTE_CORES))
 
 # Fill, final database, netlist, parasitics and GDS
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.sum flow-force
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/detail_route.sum flow-force
 	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC))
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_RESULTS)/13_eco.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_RESULTS)/12_detail_route.odb
 	@rm -f $@ $(FLOW_RESULTS)/6_final.gds
 	$(call flow_openroad,final,$(FLOW_SCRIPTS)/final.tcl)
 
