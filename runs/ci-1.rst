@@ -48,3 +48,14 @@ The same on a fresh clone of commit 724c673, which added the README, the run
 records and the open items: 23 min 27 s, ``6 passed, 0 failed``, with the
 same bench figures, the same three surviving mutants and the same early
 verdict.
+
+ci-3
+----
+
+The same on a fresh clone of commit fcd09fc, which added the routing
+stages, the own checks and the repair stage: 37 min 21 s, ``6 passed, 0
+failed``. The run shared the machine with the repair stage's detailed
+routing on twelve threads, and global placement took 712 s against 417 s
+in ci-1. The commit that followed changed documents, the open items and the
+final stage's dependency, which the CI's steps do not reach, and ci-4 ran
+on the commit that landed.

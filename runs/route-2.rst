@@ -28,7 +28,12 @@ were left::
     [INFO DRT-0267] cpu time = 03:28:56, elapsed time = 00:19:32, memory = 33750.76 (MB), peak = 36240.63 (MB)
     [INFO DRT-0195] Start 1st optimization iteration.
 
-ECO_TAIL
+Iteration 1 had reached 90% of the die with 191 violations after 36
+minutes, and had stayed there for the last 15 of them, when the run was
+stopped, about 75 minutes after it started::
+
+    Completing 80% with 191 violations.
+    Completing 90% with 191 violations.
 
 Diagnosis and next step. Iteration 0 keeps most of the existing wiring but
 leaves about 200 violations, which the first iterations clear only slowly.
