@@ -57,5 +57,11 @@ stages, the own checks and the repair stage: 37 min 21 s, ``6 passed, 0
 failed``. The run shared the machine with the repair stage's detailed
 routing on twelve threads, and global placement took 712 s against 417 s
 in ci-1. The commit that followed changed documents, the open items and the
-final stage's dependency, which the CI's steps do not reach, and ci-4 ran
-on the commit that landed.
+final stage's dependency, which the CI's steps do not reach.
+
+ci-4
+----
+
+The same on a fresh clone of commit 08d60c1, with the machine otherwise
+idle: 25 min 56 s, ``6 passed, 0 failed``. Only run records changed after
+it.

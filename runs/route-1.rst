@@ -70,6 +70,11 @@ fillers and extracted the layout with OpenRCX::
 Signoff-1
 ---------
 
+The flow stages ran one make target at a time, from the build of place-4.
+Signoff-1 ran by hand, with ``--record``, beside ``make signoff-own``,
+which ran the own checks. ``make signoff`` as one command from a clean
+checkout has not been run.
+
 ``signoff run signoff/track_extrapolator.toml --record`` ran every check in
 both modes on this layout. Apart from rows of ``signoff/pending`` under
 which nothing failed any more, which signoff reports as failures to be
