@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is the ceiling, twice that.
+# The specification estimates about 50,000 cells. Trial synthesis at seven
+# lanes, the smallest legal count, gave about 80,000, which is the corrected
+# planned size; this setting stays at twice the specification's estimate.
 cells = 100000
 
 [limits]
@@ -72,3 +74,10 @@ max = 68
 [[goal]]
 figure = "bench_cycles_per_crossing"
 max = 25
+
+# Outline, fixed at RTL freeze: die 263.52 x 131.76 um, 2:1 with the long
+# edge north, from 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34721
+max = 34722
