@@ -18,12 +18,17 @@ define ci_step
 	fi
 endef
 
-.PHONY: ci ci-function ci-elaborate ci-flow ci-early ci-summary
-ci: ci-start ci-function ci-elaborate ci-flow ci-early ci-summary
-
-ci-start:
+# The function checks and the elaboration run beside the flow
+.PHONY: ci ci-function ci-elaborate ci-layout ci-flow ci-early ci-summary
+ci:
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_RESULTS)
+	@$(MAKE) --no-print-directory -j3 ci-function ci-elaborate ci-layout
+	@$(MAKE) --no-print-directory ci-summary
+
+ci-layout:
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory ci-early
 
 # Sign-off's lock, design, bench, coverage and mutants
 ci-function:

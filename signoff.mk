@@ -22,13 +22,13 @@ endef
 signoff: signoff-layout
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_RESULTS)
-	@$(MAKE) --no-print-directory signoff-command signoff-own
+	@$(MAKE) --no-print-directory -j2 signoff-command signoff-own
 	@$(MAKE) --no-print-directory signoff-summary
 
 # The routed database, netlist and GDS
 signoff-layout: $(FLOW_RESULTS)/6_final.gds
 
-# The sign-off command, every check in both modes
+# The sign-off command, every check in both modes, runs beside the own checks
 signoff-command:
 	$(call signoff_step,signoff,signoff run $(CI_CONFIG))
 

@@ -45,7 +45,8 @@ GLOBAL_PLACE_SETTINGS = PLACE_DENSITY PLACE_PAD
 
 # Scan stitching
 export SCAN_STRIPE_FLOPS ?= 200
-SCAN_STITCH_SETTINGS = SCAN_STRIPE_FLOPS
+export SCAN_OUT_BUFFER   ?= BUFx2_ASAP7_75t_L
+SCAN_STITCH_SETTINGS = SCAN_STRIPE_FLOPS SCAN_OUT_BUFFER
 
 # Placement repair
 export SLEW_MARGIN         ?= 20
@@ -139,14 +140,23 @@ CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 $(eval $(call flow_stage,cts,detail_place,8_detail_place.odb,9_cts.odb,$(CTS_SETTINGS)))
 
 # Timing repair on the trees
-export HOLD_SLACK_MARGIN   ?= 10
+# Register inputs lost up to 8 ps of hold between the global-route estimate
+# and extraction on route-1, and SRAM inputs up to 15 ps. HOLD_UNCERTAINTY
+# is the constraints' hold uncertainty, which the SRAM margin adds to.
+export HOLD_SLACK_MARGIN   ?= 15
+export SRAM_HOLD_MARGIN    ?= 10
+export HOLD_UNCERTAINTY    ?= 8
 export HOLD_BUFFER_PERCENT ?= 20
-CTS_REPAIR_SETTINGS = $(REPAIR_SETTINGS) HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+CTS_REPAIR_SETTINGS = $(REPAIR_SETTINGS) HOLD_SLACK_MARGIN SRAM_HOLD_MARGIN HOLD_UNCERTAINTY HOLD_BUFFER_PERCENT
 $(eval $(call flow_stage,cts_repair,cts,9_cts.odb,10_cts_repair.odb,$(CTS_REPAIR_SETTINGS)))
 
 # Global routing
-export ROUTING_ADJUSTMENT ?= 0.25
-GLOBAL_ROUTE_SETTINGS = $(CTS_REPAIR_SETTINGS) ROUTING_ADJUSTMENT
+# Global routing keeps M2 and M3 clear for pin access, where detailed
+# routing met most of its violations on route-1. Judged at global route
+# from route-1's clock tree: M2 demand 42% lower and M3 18% lower than with
+# 0.25 on every layer, no overflow, 0.5% more wire and the same setup slack.
+export ROUTING_ADJUSTMENTS ?= M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+GLOBAL_ROUTE_SETTINGS = $(CTS_REPAIR_SETTINGS) ROUTING_ADJUSTMENTS
 $(eval $(call flow_stage,global_route,cts_repair,10_cts_repair.odb,11_global_route.odb,$(GLOBAL_ROUTE_SETTINGS)))
 
 # Detailed routing runs on twelve threads, always twelve, so that it repeats
@@ -172,7 +182,6 @@ $(FLOW_RESULTS)/12_detail_route.spef: $(FLOW_STAMPS)/extract.sum | $(FLOW_RESULT
 # It routes again, so it takes the router's thread count. Its detailed
 # routing has not converged yet, so the final stage still reads the routed
 # database before it.
-export SCAN_OUT_BUFFER ?= BUFx2_ASAP7_75t_L
 export ECO_HOLD_MARGIN ?= 5
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/extract.sum flow-force
 	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC); \

@@ -132,6 +132,17 @@ proc check_macros { } {
   puts "$::stage_name: [llength $macros] macros placed legally"
 }
 
+# Repair hold with a wider margin at the SRAM inputs. Their short input
+# nets read up to 15 ps faster once extracted than the estimate shows at
+# the fast corner (route-1), against up to 8 ps at register inputs.
+proc repair_hold { } {
+  set clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $clock_pins
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  unset_clock_uncertainty -hold $clock_pins
+}
+
 # Write the database and report the stage's runtime
 proc write_stage { odb } {
   write_db $odb

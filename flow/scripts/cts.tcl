@@ -80,6 +80,136 @@ foreach entry $macro_pins {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# The scan flops that a net reaches, through buffers
+proc scan_successor { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^SDFH} $master] && [[$iterm getMTerm] getName] == "SI" } {
+      return $inst
+    }
+    if { [regexp {^BUF} $master] } {
+      set found [scan_successor [[$inst findITerm Y] getNet]]
+      if { $found != "" } {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Take out buffers that drive nothing any more
+proc remove_unloaded_buffers { } {
+  set removed 0
+  set again 1
+  while { $again } {
+    set again 0
+    foreach inst [$::block getInsts] {
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if { $net != "NULL" && ([$net getBTerms] != {} || [llength [$net getITerms]] > 1) } {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if { $net != "NULL" } {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Reorder each chain so that flops on one clock leaf follow each other.
+# Location stitching crosses leaves at most links, and every link between
+# leaves needs hold buffers for the skew. The leaves keep the order of the
+# serpentine, at their members' mean position, and so do the flops within
+# a leaf.
+set chain_ports {}
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  lappend chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+lappend chain_ports [list scan_ring_in scan_ring_out]
+set order_file [open $::env(REPORTS_DIR)/scan_chains_order.txt w]
+foreach entry $chain_ports {
+  lassign $entry scan_in scan_out
+  set flops {}
+  set net [[$block findBTerm $scan_in] getNet]
+  set flop [scan_successor $net]
+  set head_net [[$flop findITerm SI] getNet]
+  while { $flop != "" } {
+    lappend flops $flop
+    set flop [scan_successor [[$flop findITerm QN] getNet]]
+  }
+  set out_buffer [[[[$block findBTerm $scan_out] getNet] get1stITerm] getInst]
+  if { ![regexp {^BUF} [[$out_buffer getMaster] getName]] } {
+    stage_error "$scan_out is not driven by its buffer"
+  }
+
+  # Count the leaf changes, then sort by leaf and position
+  set before 0
+  set previous ""
+  set index 0
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if { $previous != "" && $leaf != $previous } {
+      incr before
+    }
+    set previous $leaf
+    dict lappend members $leaf $index
+    lappend keyed [list $leaf $index $flop]
+    incr index
+  }
+  set sorted {}
+  foreach item $keyed {
+    lassign $item leaf index flop
+    set positions [dict get $members $leaf]
+    set mean [expr {double([tcl::mathop::+ {*}$positions]) / [llength $positions]}]
+    lappend sorted [list $mean $leaf $index $flop]
+  }
+  set sorted [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $sorted]]]
+  set ordered [lmap item $sorted { lindex $item 3 }]
+
+  # Keep a flop whose output is a port off the end of the chain
+  set last [lindex $ordered end]
+  if { [[[$last findITerm QN] getNet] getBTerms] != {} } {
+    set ordered [linsert [lrange $ordered 0 end-1] end-1 $last]
+  }
+
+  # Rewire the scan inputs and the output buffer
+  set net $head_net
+  foreach flop $ordered {
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $out_buffer setDoNotTouch 0
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $net
+  $out_buffer setDoNotTouch 1
+
+  set after 0
+  set previous ""
+  foreach flop $ordered {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if { $previous != "" && $leaf != $previous } {
+      incr after
+    }
+    set previous $leaf
+    puts $order_file "$scan_in [$flop getName]"
+  }
+  puts "cts: chain $scan_in, [llength $ordered] flops, $before leaf changes before, $after after"
+  unset -nocomplain members keyed
+}
+close $order_file
+puts "cts: removed [remove_unloaded_buffers] buffers left without loads"
+
 # Legalize the tree buffers
 estimate_parasitics -placement
 detailed_placement

@@ -27,8 +27,7 @@ unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 report_slack "after repair"
 
 # Legalize

@@ -16,7 +16,9 @@ proc report_slack { step } {
 }
 
 # Route
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 50 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
@@ -33,8 +35,7 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt

@@ -137,14 +137,34 @@ proc stitch { name scan_in scan_out insts } {
     }
   }
 
+  # Leave through a buffer of its own, because the last flop's output can
+  # also feed logic and the port's buffer went with the tie. It is kept
+  # from timing repair, which would take it out.
   set out_term [$::block findBTerm $scan_out]
   set old [$out_term getNet]
   $out_term disconnect
-  $out_term connect $net
   if { $old != "NULL" } {
     remove_dead_driver $old
   }
+  set base [string trimright [regsub -all {[][]} $scan_out _] _]
+  set buffer [odb::dbInst_create $::block $::buffer_master "${base}_buffer"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $::block "${base}_port"]
+  [$buffer findITerm Y] connect $port_net
+  $out_term connect $port_net
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$::block findNet $supply]
+  }
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   lappend ::chains [list $name $scan_in $scan_out $insts]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+if { $buffer_master == "NULL" } {
+  stage_error "no cell $::env(SCAN_OUT_BUFFER) for the scan output buffers"
 }
 
 # Split the core flops into bands of equal count from south to north, one
