@@ -28,9 +28,11 @@ signoff: signoff-layout
 # The routed database, netlist and GDS
 signoff-layout: $(FLOW_RESULTS)/6_final.gds
 
-# The sign-off command, every check in both modes, runs beside the own checks
+# The sign-off command, every check in both modes, runs beside the own
+# checks. It writes its figures to runs/signoff.csv, which is committed
+# with the run's record.
 signoff-command:
-	$(call signoff_step,signoff,signoff run $(CI_CONFIG))
+	$(call signoff_step,signoff,signoff run $(CI_CONFIG) --record)
 
 # Own checks of the targets that the command does not measure, each
 # followed by its bad cases
