@@ -5,3 +5,4 @@ include checks_layout.mk
 include checks_netlist.mk
 include signoff.mk
 include ci.mk
+include views.mk

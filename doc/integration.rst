@@ -5,35 +5,263 @@ The sector track extrapolator (``track_extrapolator``) is a hard block of
 the barrel muon trigger ASIC, one for each 30-degree wedge, twelve in all.
 Each copy takes the stub bus of its wedge from the link hub, returns four
 candidates per crossing on the candidate bus, and sits on the
-configuration ring. These notes give you what you need to place, connect,
-time and test the copies at chip level. Port functions and registers are
-specified in *Interface of the sector track extrapolator*, and the layout
-in *Design plan of the sector track extrapolator*.
+configuration ring. These notes tell you how to place, connect, power, time
+and test the copies at chip level with the block's hand-off views. Port
+functions and registers are specified in *Interface of the sector track
+extrapolator*, and the layout in *Design plan of the sector track
+extrapolator*.
 
-Outline and pins
-----------------
+Every figure below names the run that measured it. Route-1 is the routed
+layout, and signoff-1 is the sign-off run on it. The block is **not signed
+off** yet. Signoff-1 left a hold miss of 3.2 ps at FF on one internal path
+(a ring register into the pT SRAM's write data) and no port buffer on the
+nine scan outputs. Neither changes a pin, the outline or the supply pins.
 
-Each copy is built with ``LANES`` = 7 and contains eight SRAM macros, seven
-field maps and the pT table. The die is 263.52 x 131.76 um with the long
-edge north, around a core of 254.88 x 127.44 um. The block's supply pins
-are the M8 and M9 straps of its grid, 1.6 um wide, one VDD and VSS pair per
-21.6 um. Signals use M2 to M7, and M5 to M7 cross the macros.
+Hand-off views
+--------------
 
-The stub and candidate buses are on the north edge on M5, in the link
-hub's pin order, eight tracks (0.384 um) apart. The stub bus spans 35.6 to
-109.7 um from the west edge and the candidate bus 119.3 to 144.3 um.
-Ring, clocks, resets and scan are on the west edge on M4, four tracks
-(0.192 um) apart. The core clock, reset and test pins sit at mid-height,
-the ring group between 95.1 and 100.3 um from the south edge, and each core
-scan chain's pins next to its own band. The order and positions of every
-group are given in the plan, section "Floorplan", and the block's LEF will
-carry them. Place each copy so that its north edge faces the link hub and
-its west edge faces the ring and the clock and test distribution.
+You build the views of the base revision with ``make views``. They are
+written to ``build/views/base/``, and each is rebuilt only when the content
+of its inputs changes. After the build, ``make views`` runs
+``scripts/check_views.py``, which fails unless the views agree with each
+other and with the frozen die: the LEF pins, the netlist ports, the
+Liberty pins and the SPEF ports are the same set with the same directions,
+the LEF and the GDS have the size of the die, the supply pins are on M8
+and M9, every port but the clocks, the test controls and ``cand_data[1:0]``
+has its arcs to its own clock at each corner, and the clock insertion
+falls from SS to FF.
+After ``make views``, ``make check-views-cases`` runs the check on twelve
+damaged copies of the views, each of which must fail with its own message.
 
-In revision B the candidate bus moves to the east end of the north edge in
-descending bit order, within the free stretch east of the pT SRAM. Every
-other pin stays where it is, so the base revision's placement of the copies
-still holds (plan, section "Revision B").
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``track_extrapolator.gds``
+     - the final layout with the SRAM macros merged, a copy of the flow's
+       GDS
+   * - ``track_extrapolator.lef``
+     - the abstract: signal pins, supply pins on M8 and M9, and
+       obstructions on M1 to M7 over the block
+   * - ``track_extrapolator_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models in the ``func`` mode at SS (0.63 V, 100 C), TT
+       (0.7 V, 25 C) and FF (0.77 V, 0 C), with ``VDD`` and ``VSS`` as
+       supply pins
+   * - ``track_extrapolator.v``, ``track_extrapolator_pg.v``
+     - the final gate netlist with scan, without and with the supply ports
+   * - ``track_extrapolator.spef``
+     - the extracted parasitics of the final layout
+   * - ``track_extrapolator_func.sdc``, ``_shift.sdc``
+     - the block's constraints for the ``func`` and ``shift`` modes
+
+The inputs are make variables, so you can build the views of another
+database into a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``VIEWS_REVISION``
+     - ``base``, the name of the output folder
+   * - ``VIEWS_ODB``
+     - ``build/flow/results/6_final.odb``
+   * - ``VIEWS_NETLIST``, ``VIEWS_NETLIST_PG``
+     - ``build/flow/results/6_final.v`` and the ``_pg.v`` beside it
+   * - ``VIEWS_GDS``
+     - ``build/flow/results/6_final.gds``
+   * - ``VIEWS_SDC_FUNC``, ``VIEWS_SDC_SHIFT``
+     - ``flow/constraints/func.sdc``, ``flow/constraints/shift.sdc``
+   * - ``VIEWS_SPEF``
+     - empty, so the database is extracted; give a SPEF to copy it instead
+   * - ``VIEWS_OBJECTS``
+     - ``build/flow/objects``, the flow settings that name the kit's files
+   * - ``VIEWS_THREADS``
+     - 4, the threads of each OpenROAD session
+
+``make views-revb`` builds revision B's views into ``build/views/revb/``
+from the inputs named by ``REVB_ODB``, ``REVB_NETLIST``, ``REVB_GDS``,
+``REVB_SDC_FUNC``, ``REVB_SDC_SHIFT`` and ``REVB_SPEF``.
+
+Each timing model is written in an OpenROAD session of its own, with only
+that corner's cell libraries loaded. With several corners in one session
+the fast model would take the slow corner's clock-to-output and hide hold
+misses at chip level. The models are written from a copy of the
+functional constraints without ``set_driving_cell``, because the driver's
+delay on the clock pin would otherwise enter every arc. The models carry
+the block's clock insertion in every arc from a clock pin. They carry no
+on-chip variation derate, so you apply your own at chip level (the block's
+sign-off uses 5%). ``test_mode`` and ``scan_enable`` have no arcs,
+because the functional mode holds them at 0. The scan ports have the
+arcs of the functional mode. For timing in the shift mode, time the block
+flat with its netlist, SPEF and shift constraints.
+
+The kit's extraction rules hold a single corner, so there is one SPEF, and
+you use it at SS, TT and FF alike. Signoff-1 did the same, with 90.0 pF of
+wire capacitance at every corner.
+
+The SDC files take the reference pin of the port budgets from
+``at_mean_arrival``, a procedure of the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``), which they source. You need that helper
+wherever you read them.
+
+Outline and supply pins
+-----------------------
+
+Each copy is built with ``LANES`` = 7 and contains eight SRAM macros,
+seven field maps and the pT table. The die is 263.52 x 131.76 um with the
+long edge north, around a core of 254.88 x 127.44 um. The outline was
+fixed at RTL freeze and is the same in both revisions. Signals use M2 to
+M7, and M5 to M7 cross the macros. The abstract blocks M1 to M7 from the
+west edge to 259.2 um and from 0.481 um to the north edge. Nothing of the
+block lies on M8 or M9 except its supply pins, so those layers are free
+between the pins.
+
+The supply pins are the straps of the block's top mesh, 1.6 um wide.
+Positions are those of the strap's west or south edge, from the die's
+south-west corner, in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - positions (um)
+     - extent (um)
+   * - ``VDD``
+     - M9, vertical
+     - 12
+     - x = 18.32 + 21.6 k
+     - y = 2.151 to 129.609
+   * - ``VSS``
+     - M9, vertical
+     - 12
+     - x = 7.52 + 21.6 k
+     - y = 2.151 to 129.609
+   * - ``VDD``
+     - M8, horizontal
+     - 6
+     - y = 16.16 + 21.6 k
+     - x = 4.32 to 259.2
+   * - ``VSS``
+     - M8, horizontal
+     - 6
+     - y = 5.36 + 21.6 k
+     - x = 4.32 to 259.2
+
+Pins
+----
+
+North pins are on M5, 0.024 um wide, eight tracks (0.384 um) apart. West
+pins are on M4, four tracks (0.192 um) apart. Every pin sits on the kit's
+routing tracks of its layer when the copy's origin is on a multiple of
+0.048 um. The north order is the link hub's pin order for the base
+revision.
+
+.. list-table:: North edge, positions from the west edge
+   :header-rows: 1
+
+   * - group
+     - order, west to east
+     - direction
+     - position (um)
+   * - stub bus, 194 pins
+     - ``stub_valid``, ``stub_marker``, ``stub_data[0]`` to ``[191]``
+     - input
+     - 35.580 to 109.692
+   * - candidate bus, 66 pins
+     - ``cand_valid``, ``cand_first``, ``cand_data[0]`` to ``[63]``
+     - output
+     - 119.292 to 144.252
+
+.. list-table:: West edge, positions from the south edge
+   :header-rows: 1
+
+   * - group
+     - order, south to north
+     - position (um)
+   * - core scan chains
+     - ``scan_in[n]``, ``scan_out[n]`` for each n, next to its own band
+     - see the table below
+   * - core reset, clock and test
+     - ``rst_core_n``, ``clk_core``, ``test_mode``, ``scan_enable``
+     - 65.724 to 66.300
+   * - ring inputs
+     - ``ring_in_first``, ``ring_in_valid``, ``ring_in_data[0]`` to
+       ``[7]``, ``ring_block_id[0]`` to ``[3]``
+     - 95.148 to 97.644
+   * - ring reset, clock and scan
+     - ``rst_ring_n``, ``clk_ring``, ``scan_ring_in``, ``scan_ring_out``
+     - 97.836 to 98.412
+   * - ring outputs
+     - ``ring_out_data[0]`` to ``[7]``, ``ring_out_valid``,
+       ``ring_out_first``
+     - 98.604 to 100.332
+
+.. list-table:: Core scan pins, positions from the south edge
+   :header-rows: 1
+
+   * - chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``scan_in`` (um)
+     - 6.972
+     - 22.908
+     - 38.844
+     - 54.732
+     - 70.668
+     - 86.604
+     - 102.540
+     - 118.476
+   * - ``scan_out`` (um)
+     - 13.356
+     - 29.244
+     - 45.180
+     - 61.116
+     - 77.052
+     - 92.988
+     - 108.924
+     - 124.860
+
+The east and south edges carry no pins. Every functional output is driven
+by a register through a port buffer. The scan outputs have no port buffer
+yet (signoff-1).
+
+Placing twelve copies
+---------------------
+
+Place the copies so that each north edge faces the link hub and each west
+edge faces the ring, clock and test distribution. These rules apply to
+every copy:
+
+* Place every copy in R0. Only R0 keeps both the hub's bit order (ascending
+  west to east) and every pin on its track. MY and R180 reverse the bus
+  order. MX keeps it, but puts the west pins half an M4 track off unless
+  the origin is offset by 0.024 um, and moves the supply straps.
+* Give the chip's M8 and M9 mesh the block's pitch, one VDD and VSS pair
+  every 21.6 um, and put each origin on a multiple of 21.6 um from the
+  mesh's origin, so that the chip's straps fall on the block's straps of
+  the same net. 21.6 um is 450 tracks of M4 and M5, so the signal pins stay
+  on their tracks.
+* Run a chip M9 strap, at least 1.6 um wide, over each of the 24 M9 supply
+  pins along its whole length. The block's drop figure below assumes every
+  M9 pin fed. M8 pins may be joined as well, but need not be.
+* Leave at least 10 um free west of each copy for its 48 west-edge nets.
+  At the pins' own spacing of four tracks, 48 nets need 9.2 um on one
+  vertical layer.
+* Route the buses straight north from the pins, and keep chip cells out
+  of the space between each copy's north edge and the hub over the copy's
+  whole width, including its empty east half. Revision B moves the
+  candidate bus there, and the free space keeps the change off the chip's
+  own logic.
 
 Port timing
 -----------
@@ -62,27 +290,56 @@ Port timing
      - shift mode only
      - shift mode only
    * - ``rst_core_n``, ``rst_ring_n``
-     - 
+     -
      - asynchronous
      - asynchronous
    * - ``test_mode``, ``scan_enable``
-     - 
+     -
      - static in each mode
      - static in each mode
 
 The budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. An input delay of 450 ps means that the
 stub data must be stable at the block's pins 450 ps after the clock edge
-as it reaches the block's registers on average. The block's clock insertion
-delay (planned about 300 ps, since the clock tree is not built yet) is
-therefore yours to balance. The Liberty
-view carries it in every arc from ``clk_core``, so a chip-level timing run
-with that view accounts for it without further margin. The Liberty view
-does not include a driving cell on the clock pin, so you add your own.
+as it reaches the block's registers on average. The port registers lie
+within 19.6 ps of that mean (signoff-1). ``cand_data[1:0]`` are always
+zero and have no arc in the models. ``cand_data`` is zero whenever
+``cand_valid`` is low, and neither stream has back-pressure.
 
-Every functional output is driven by a register through a port buffer.
-``cand_data`` is zero whenever ``cand_valid`` is low, and neither stream
-has back-pressure.
+Clock latency
+~~~~~~~~~~~~~
+
+The block's own tree delays each clock from its pin to the registers as
+follows (route-1, extracted, the mean of early and late arrival).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` registers, min / mean / max
+     - SRAM clock pins, mean
+     - ``clk_ring`` registers, mean
+   * - SS
+     - 301.0 / 317.6 / 337.6 ps
+     - 333.0 ps
+     - 105.0 ps
+   * - TT
+     - 220.1 / 238.2 / 256.5 ps
+     - 250.8 ps
+     - 79.8 ps
+   * - FF
+     - 175.0 / 193.1 / 210.9 ps
+     - 204.0 ps
+     - 65.8 ps
+
+Balance the chip's ``clk_core`` tree so that each copy's clock pin is
+reached earlier than the link hub's registers by the copy's mean
+insertion, 317.6 ps at SS (238.2 ps at TT, 193.1 ps at FF). Most tree builders take this as an insertion
+delay on the macro's clock pin. The Liberty models carry the insertion in
+every arc, so a chip-level timing run with them needs no further margin.
+``clk_ring`` needs no balancing against the hub. The ring passes from copy
+to copy, so time each hop at chip level with the models, on the 20 ns ring
+period.
 
 Clocks and resets
 -----------------
@@ -108,7 +365,42 @@ lane numbers 0 to 6 are valid in field map and window table addresses.
 Either reset may also be applied alone, for at least 100 ns. A core reset
 drops the crossings in flight and clears ``run``, but keeps the tables. A
 ring reset drops the frame in progress while the core pipeline runs on.
-The interface specification gives the details in section "Resets".
+The interface specification gives the details in section "Resets". The
+reset pins are timed to reach their synchronizers within one core period.
+
+Power and IR drop
+-----------------
+
+Signoff-1 measured 57.3 mW per copy in the ``func`` mode at TT, with the
+activity of the sustained workload (a crossing every 25 cycles). The
+eight SRAM macros take 32.2 mW of it, which rests on their typical-only
+views and the 1.2 mW per macro that the analysis adds, so the figure is an
+estimate. Twelve copies draw about 687 mW, or 82 mA per copy at 0.7 V.
+
+The static drop limit is 3% of the supply on each rail, and it covers the
+chip's grid and the block's together, since their drops add. The block's
+share is what signoff-1 measured with every M9 pin fed, and the chip's
+grid must keep its own drop at the block's M9 pins within the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - drop
+     - at 0.7 V
+     - run
+   * - limit, each rail
+     - 3%
+     - 21 mV
+     -
+   * - the block, from its M9 pins to the cells
+     - 0.91%
+     - 6.4 mV
+     - signoff-1
+   * - left to the chip, up to the block's M9 pins
+     - 2.09%
+     - 14.6 mV
+     -
 
 Ring master
 -----------
@@ -154,48 +446,58 @@ Eight core chains run from ``scan_in[n]`` to ``scan_out[n]`` on
 ``clk_core``, and one ring chain from ``scan_ring_in`` to
 ``scan_ring_out`` on ``clk_ring``. Chains do not mix clocks, so they need
 no lockup latches. Each core chain holds 1,567 flops and the ring chain
-139, so a core load takes 1,567 shift cycles, about 15.7 us at 100 MHz.
-These lengths are from the placed design and can change by a few flops
-until the layout is final. In the shift mode ``test_mode`` connects the
-reset pins straight to the logic in place of the synchronizers, and
-``scan_enable`` opens every clock gate. The 18 synchronizer flops are the
-only flops outside the chains. Hold both test pins at 0 in functional use.
+139, 12,675 in all, so a core load takes 1,567 shift cycles, about 15.7 us
+at 100 MHz. A shift through every chain of the final netlist passed on
+route-1. In the shift mode ``test_mode`` connects the reset pins straight
+to the logic in place of the synchronizers, and ``scan_enable`` opens every
+clock gate. The 18 synchronizer flops are the only flops outside the
+chains. Hold both test pins at 0 in functional use.
 
-Hand-off views
---------------
+Revision B
+----------
 
-The views are built once the layout is routed and signed off, which has
-not happened yet. ``make handoff`` is planned to build them for each
-revision, in ``build/handoff/track_extrapolator/`` for the base and
-``build/handoff/track_extrapolator_revb/`` for revision B.
+Revision B follows the link hub's revision B floorplan, which awaits the
+hub owner's approval. It is therefore not part of the base hand-off and
+has not been built. It moves the candidate bus to the east end of the
+north edge in descending bit order (``cand_data[63]`` westmost, then down
+to ``cand_data[0]``, with ``cand_first`` and ``cand_valid`` at the east
+end), within the free stretch east of the pT SRAM. It raises the stub
+input delay to 550 ps and the candidate output delay to 500 ps. Function,
+latency, the outline, the supply pins, every other pin and the clock tree
+stay as they are, so the placement rules above hold for both revisions.
+
+Revision B is an ECO on the base revision's routed database. Its views
+come from ``make views-revb``. On the base layout the revision B budgets
+already leave 219.1 ps of setup slack at the stub inputs and 233.1 ps at
+the candidate outputs at SS (route-1). Rows marked *to come* are filled
+in by revision B's sign-off run.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the final layout, with the SRAM macros merged
-   * - LEF
-     - the abstract, with pins, obstructions and the M8/M9 supply pins
-   * - Liberty
-     - timing model at SS (0.63 V, 100 C) and at FF
-   * - netlist
-     - the final Verilog netlist with scan, as routed
-   * - SPEF
-     - the extracted parasitics of the final layout
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+   * - figure
+     - revision B
+     - run
+   * - candidate bus position on the north edge (um from the west edge)
+     - *to come*
+     - revision B sign-off
+   * - setup slack at SS, stub inputs and candidate outputs
+     - *to come*
+     - revision B sign-off
+   * - hold slack at FF
+     - *to come*
+     - revision B sign-off
+   * - power in ``func`` at TT, and static drop from the M9 pins
+     - *to come*
+     - revision B sign-off
 
 Estimates
 ---------
 
 The kit's SRAM macros (``fakeram7_256x32`` and ``fakeram_256x64``) have
 typical views only. Every timing figure of a path that starts or ends at
-an SRAM is therefore an estimate, derated by 10% at both corners. The port
-arcs in the Liberty view do not pass through an SRAM, since both port
-registers are flops. The sign-off power and IR drop figures will take
-1.2 mW for each macro, an assumed figure rather than one from the macros'
-views. The estimate at placement took the macros' typical views instead,
-about 2.8 mW each, and gave a static drop of 15.0 mV on VDD and 14.1 mV on
-VSS against the limit of 21 mV.
+an SRAM is therefore an estimate, and the block's sign-off derates the
+SRAMs by 10% at every corner. The models at SS and FF use the SRAMs'
+typical timing, but their port arcs do not pass through an SRAM, since
+every port register is a flop.
+The power figure rests on the SRAMs' typical views as well.
