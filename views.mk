@@ -29,8 +29,10 @@ VIEWS_IN_VARS = $(call views_path,$(VIEWS_OBJECTS))/vars.tcl
 VIEWS_SCRIPTS = $(VIEWS_ROOT)/scripts
 VIEWS_PREFIX  = $(VIEWS_OUT)/$(VIEWS_CELL)
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PREFIX)_$(shell echo $(corner) | tr A-Z a-z).lib)
+VIEWS_MODES   := func shift
+VIEWS_SDC_FILES = $(foreach mode,$(VIEWS_MODES),$(VIEWS_PREFIX)_$(mode).sdc $(VIEWS_PREFIX)_$(mode)_original.sdc)
 VIEWS_FILES   = $(VIEWS_PREFIX).gds $(VIEWS_PREFIX).lef $(VIEWS_LIBERTY) $(VIEWS_PREFIX).v \
-  $(VIEWS_PREFIX)_pg.v $(VIEWS_PREFIX).spef $(VIEWS_PREFIX)_func.sdc $(VIEWS_PREFIX)_shift.sdc
+  $(VIEWS_PREFIX)_pg.v $(VIEWS_PREFIX).spef $(VIEWS_SDC_FILES)
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
 # view is rebuilt when its inputs differ and not when their dates do;
@@ -114,11 +116,43 @@ $(VIEWS_PREFIX)_pg.v: $(VIEWS_STAMPS)/netlist.sum
 	$(call views_copy,$(call views_path,$(VIEWS_NETLIST_PG)),$@)
 
 # Constraints by mode
-$(VIEWS_PREFIX)_func.sdc: $(VIEWS_STAMPS)/sdc_func.sum
-	$(call views_copy,$(call views_path,$(VIEWS_SDC_FUNC)),$@)
+# The mode's SDC takes its port budgets from the sign-off helper's
+# at_mean_arrival, which a chip integrator does not have. It is read on the
+# routed layout at one corner and written back with the reference registers
+# resolved, and the written file is delivered only when a session without
+# the helper times it to the same worst setup and hold slack. The original
+# is delivered beside it.
+VIEWS_SDC_CORNER := SS
 
-$(VIEWS_PREFIX)_shift.sdc: $(VIEWS_STAMPS)/sdc_shift.sum
-	$(call views_copy,$(call views_path,$(VIEWS_SDC_SHIFT)),$@)
+define views_sdc
+$(VIEWS_STAMPS)/sdc_$(1)_write.sum: $(VIEWS_STAMPS)/odb.sum $(VIEWS_STAMPS)/spef.sum $(VIEWS_STAMPS)/sdc_$(1).sum \
+  views-force
+	$$(call views_stamp,$$@,$(VIEWS_STAMPS)/odb.sum $(VIEWS_STAMPS)/spef.sum $(VIEWS_STAMPS)/sdc_$(1).sum \
+	  $(VIEWS_IN_VARS) $(VIEWS_SCRIPTS)/write_mode_sdc.tcl $(VIEWS_SCRIPTS)/timing_corner.tcl)
+
+$(VIEWS_WORK)/$(1)_resolved.sdc: $(VIEWS_STAMPS)/sdc_$(1)_write.sum $(VIEWS_PREFIX).spef
+	@rm -f $$@ $(VIEWS_WORK)/$(1).slack
+	$$(call views_openroad,sdc_write_$(1),$(VIEWS_SCRIPTS)/write_mode_sdc.tcl,VIEWS_ODB=$(VIEWS_IN_ODB) \
+	  VIEWS_SPEF=$(VIEWS_PREFIX).spef VIEWS_SDC=$(call views_path,$(2)) VIEWS_MODE=$(1) \
+	  VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_SDC_OUT=$$@ VIEWS_SLACK=$(VIEWS_WORK)/$(1).slack \
+	  VIEWS_THREADS=$(VIEWS_THREADS))
+
+$(VIEWS_STAMPS)/sdc_$(1)_compare.sum: $(VIEWS_WORK)/$(1)_resolved.sdc views-force
+	$$(call views_stamp,$$@,$(VIEWS_WORK)/$(1)_resolved.sdc $(VIEWS_WORK)/$(1).slack $(VIEWS_STAMPS)/odb.sum \
+	  $(VIEWS_STAMPS)/spef.sum $(VIEWS_IN_VARS) $(VIEWS_SCRIPTS)/compare_mode_sdc.tcl $(VIEWS_SCRIPTS)/timing_corner.tcl)
+
+$(VIEWS_PREFIX)_$(1).sdc: $(VIEWS_STAMPS)/sdc_$(1)_compare.sum
+	@rm -f $$@
+	$$(call views_openroad,sdc_compare_$(1),$(VIEWS_SCRIPTS)/compare_mode_sdc.tcl,VIEWS_ODB=$(VIEWS_IN_ODB) \
+	  VIEWS_SPEF=$(VIEWS_PREFIX).spef VIEWS_SDC=$(VIEWS_WORK)/$(1)_resolved.sdc \
+	  VIEWS_SLACK=$(VIEWS_WORK)/$(1).slack VIEWS_THREADS=$(VIEWS_THREADS))
+	$$(call views_copy,$(VIEWS_WORK)/$(1)_resolved.sdc,$$@)
+
+$(VIEWS_PREFIX)_$(1)_original.sdc: $(VIEWS_STAMPS)/sdc_$(1).sum
+	$$(call views_copy,$(call views_path,$(2)),$$@)
+endef
+$(eval $(call views_sdc,func,$(VIEWS_SDC_FUNC)))
+$(eval $(call views_sdc,shift,$(VIEWS_SDC_SHIFT)))
 
 # Parasitics
 # The kit's extraction rules hold a single corner, so one SPEF serves SS,
@@ -178,9 +212,14 @@ check-views:
 	@( cd $(VIEWS_ROOT) && $(VIEWS_CHECK) $(VIEWS_OUT) 2>&1; echo $$? > $(VIEWS_LOGS)/check_views.rc ) \
 	  | tee $(VIEWS_LOGS)/check_views.log; exit $$(cat $(VIEWS_LOGS)/check_views.rc)
 
-# Bad cases: each derived view folder must fail the check with its message
+# Bad cases: each derived view folder must fail the check with its message,
+# and each functional SDC damaged as sdc_cases.txt lists must fail the
+# timing comparison with its message
 VIEWS_CASES     := $(VIEWS_ROOT)/tests/cases/views
 VIEWS_CASES_OUT  = $(call views_path,$(VIEWS_BUILD))/cases/$(VIEWS_REVISION)
+VIEWS_COMPARE    = env OBJECTS_DIR=$(call views_path,$(VIEWS_OBJECTS)) CHECK_OUT=$(VIEWS_WORK) \
+  VIEWS_ODB=$(VIEWS_IN_ODB) VIEWS_SPEF=$(VIEWS_PREFIX).spef VIEWS_SLACK=$(VIEWS_WORK)/func.slack \
+  VIEWS_THREADS=$(VIEWS_THREADS) openroad -no_init -exit $(VIEWS_SCRIPTS)/compare_mode_sdc.tcl
 check-views-cases:
 	@mkdir -p $(VIEWS_CASES_OUT)
 	@cd $(VIEWS_ROOT) && failed=0; while read -r case expected; do \
@@ -195,5 +234,17 @@ check-views-cases:
 	  grep -F -- "$$expected" $$bad.log \
 	    || { echo "check-views-cases: FAIL: $$case failed without '$$expected' (see $$bad.log)"; failed=1; }; \
 	done < $(VIEWS_CASES)/cases.txt; \
+	while read -r case expected; do \
+	  bad=$(VIEWS_CASES_OUT)/$$case; \
+	  echo "check-views-cases: $$case, timing comparison"; \
+	  if ! $(VIEWS_PYTHON) $(VIEWS_CASES)/make_bad_case.py $$case $(VIEWS_OUT) $$bad > $$bad.make.log 2>&1; then \
+	    echo "check-views-cases: FAIL: could not make $$case (see $$bad.make.log)"; failed=1; continue; \
+	  fi; \
+	  if VIEWS_SDC=$$bad/$(VIEWS_CELL)_func.sdc $(VIEWS_COMPARE) < /dev/null > $$bad.compare.log 2>&1; then \
+	    echo "check-views-cases: FAIL: compare_mode_sdc passed $$case"; failed=1; continue; \
+	  fi; \
+	  grep -F -- "$$expected" $$bad.compare.log \
+	    || { echo "check-views-cases: FAIL: $$case failed without '$$expected' (see $$bad.compare.log)"; failed=1; }; \
+	done < $(VIEWS_CASES)/sdc_cases.txt; \
 	if [ $$failed != 0 ]; then echo "check-views-cases: FAIL"; exit 1; fi; \
 	echo "check-views-cases: PASS, every bad case failed with its message"

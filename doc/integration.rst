@@ -28,10 +28,13 @@ other and with the frozen die: the LEF pins, the netlist ports, the
 Liberty pins and the SPEF ports are the same set with the same directions,
 the LEF and the GDS have the size of the die, the supply pins are on M8
 and M9, every port but the clocks, the test controls and ``cand_data[1:0]``
-has its arcs to its own clock at each corner, and the clock insertion
-falls from SS to FF.
-After ``make views``, ``make check-views-cases`` runs the check on twelve
-damaged copies of the views, each of which must fail with its own message.
+has its arcs to its own clock at each corner, the clock insertion
+falls from SS to FF, and the delivered SDC files source no file and
+budget every clocked port but the resets from a register of its own clock.
+After ``make views``, ``make check-views-cases`` runs the check on fourteen
+damaged copies of the views, and the timing comparison of the SDC files
+described below on two damaged functional SDC files. Each must fail with
+its own message.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +56,11 @@ damaged copies of the views, each of which must fail with its own message.
    * - ``track_extrapolator.spef``
      - the extracted parasitics of the final layout
    * - ``track_extrapolator_func.sdc``, ``_shift.sdc``
-     - the block's constraints for the ``func`` and ``shift`` modes
+     - the block's constraints for the ``func`` and ``shift`` modes,
+       self-contained, as OpenSTA writes them on the routed layout
+   * - ``track_extrapolator_func_original.sdc``, ``_shift_original.sdc``
+     - the same constraints as the block's flow and sign-off read them,
+       which need the sign-off command's SDC helper
 
 The inputs are make variables, so you can build the views of another
 database into a folder of its own:
@@ -72,7 +79,8 @@ database into a folder of its own:
    * - ``VIEWS_GDS``
      - ``build/flow/results/6_final.gds``
    * - ``VIEWS_SDC_FUNC``, ``VIEWS_SDC_SHIFT``
-     - ``flow/constraints/func.sdc``, ``flow/constraints/shift.sdc``
+     - ``flow/constraints/func.sdc``, ``flow/constraints/shift.sdc``, the
+       originals
    * - ``VIEWS_SPEF``
      - empty, so the database is extracted; give a SPEF to copy it instead
    * - ``VIEWS_OBJECTS``
@@ -101,10 +109,28 @@ The kit's extraction rules hold a single corner, so there is one SPEF, and
 you use it at SS, TT and FF alike. Signoff-1 did the same, with 90.0 pF of
 wire capacitance at every corner.
 
-The SDC files take the reference pin of the port budgets from
+The block's constraints take the reference pin of each port budget from
 ``at_mean_arrival``, a procedure of the sign-off command's SDC helper
-(``/opt/signoff/sdc.tcl``), which they source. You need that helper
-wherever you read them.
+(``/opt/signoff/sdc.tcl``), which picks the register nearest the mean
+clock arrival of the routed tree. The delivered ``track_extrapolator_func.sdc``
+and ``_shift.sdc`` do not need that helper. Each is read on the routed
+database with the SPEF view at SS and written back with OpenSTA's
+``write_sdc``, so that every port budget names its register as a
+``-reference_pin`` and both clocks are propagated. A written file is
+delivered only when it sources no file and a session without the helper
+times it to the same worst setup and hold slack at SS as the original,
+within 0.1 ps. ``write_sdc`` drops the comments, so the reason for each
+timing exception is found in ``_func_original.sdc`` and
+``_shift_original.sdc``. These are the constraints as the flow and
+sign-off read them, and they still need the helper.
+
+The reference registers are cells of the netlist, so the SDC files serve
+to time the block flat with its netlist and SPEF, not with the Liberty
+models. They set no units. Times are in ps and loads in fF, the units of
+the ASAP7 libraries, so read them in a session with the same units. The
+registers are chosen at SS, while sign-off chooses the nearest register
+at each corner anew. At TT and FF the registers named in the delivered
+files lie within 2 ps of that corner's mean arrival (route-1).
 
 Outline and supply pins
 -----------------------

@@ -9,6 +9,9 @@ import sys
 # Nominal voltage and temperature of each corner's Liberty
 CORNERS = {"ss": (0.63, 100.0), "tt": (0.7, 25.0), "ff": (0.77, 0.0)}
 
+# Modes, each with a delivered SDC and its original
+MODES = ("func", "shift")
+
 # Ports that need no arc in the functional model: the clocks, the test
 # controls that the mode holds constant, and candidate bits 1:0, which are
 # always zero
@@ -552,14 +555,58 @@ def check_gds(report, path, cell, die):
 
 # Constraints by mode
 
-def check_sdc(report, path, mode):
+HELPER = re.compile(r"^\s*source\b|\b(at_mean_arrival|mean_clock_arrival)\b")
+
+
+def check_sdc(report, path, label, netlist_ports=None):
+    """The clocks of a mode; with the netlist's ports, also a delivered
+    file that reads without the sign-off helper and budgets every clocked
+    port from a register of its own clock."""
+    failures = report.failures
     with open(path) as stream:
         text = stream.read()
     for clock in ("clk_core", "clk_ring"):
         if not re.search(rf"^\s*create_clock\b.*-name\s+{clock}\b", text, re.M):
-            report.fail(f"{mode} SDC creates no clock {clock}")
+            report.fail(f"{label} SDC creates no clock {clock}")
             return
-    report.passed(f"{mode} SDC: clk_core and clk_ring")
+    if netlist_ports is None:
+        report.passed(f"{label} SDC: clk_core and clk_ring")
+        return
+
+    # Sourced files and helper calls
+    for number, line in enumerate(text.splitlines(), 1):
+        if HELPER.search(line.split("#")[0]):
+            report.fail(f"{label} SDC needs the sign-off helper: line {number} '{line.strip()}'")
+            return
+
+    # Port budgets, one command per line once continuations are joined
+    budgets = {}
+    for line in text.replace("\\\n", " ").splitlines():
+        words = line.split()
+        if not words or words[0] not in ("set_input_delay", "set_output_delay"):
+            continue
+        clock = re.search(r"-clock\s+\[get_clocks\s+\{([^}]+)\}\]", line)
+        ports = re.findall(r"\[get_ports\s+\{([^}]+)\}\]", line)
+        if not clock or not ports:
+            raise CheckError(f"{path}: unparsed port delay '{line.strip()[:100]}'")
+        for port in ports:
+            budgets.setdefault(port, []).append((clock.group(1), "-reference_pin" in line))
+    clocked = sorted(port for port in netlist_ports if port_clock(port) and not port.startswith("rst_"))
+    missing = [port for port in clocked if port not in budgets]
+    if missing:
+        report.fail(f"{label} SDC: ports without a budget: {', '.join(missing[:6])}"
+                    + (f" and {len(missing) - 6} more" if len(missing) > 6 else ""))
+    foreign = [f"{port} on {clock}" for port in clocked for clock, _ in budgets.get(port, [])
+               if clock != port_clock(port)]
+    if foreign:
+        report.fail(f"{label} SDC: budgets on another clock: {', '.join(foreign[:6])}")
+    unreferenced = sorted({port for port in clocked for _, referenced in budgets.get(port, []) if not referenced})
+    if unreferenced:
+        report.fail(f"{label} SDC: budgets without a reference register: {', '.join(unreferenced[:6])}"
+                    + (f" and {len(unreferenced) - 6} more" if len(unreferenced) > 6 else ""))
+    if report.failures == failures:
+        report.passed(f"{label} SDC: clk_core and clk_ring, no sourced file, "
+                      f"{len(clocked)} clocked ports budgeted from a reference register")
 
 
 def main():
@@ -575,7 +622,8 @@ def main():
         return os.path.join(arguments.views, cell + suffix)
 
     # Every view present
-    names = [".gds", ".lef", ".v", "_pg.v", ".spef", "_func.sdc", "_shift.sdc"]
+    names = [".gds", ".lef", ".v", "_pg.v", ".spef"]
+    names += [f"_{mode}{kind}.sdc" for mode in MODES for kind in ("", "_original")]
     names += [f"_{corner}.lib" for corner in CORNERS]
     missing = [cell + name for name in names if not os.path.isfile(view(name)) or os.path.getsize(view(name)) == 0]
     if missing:
@@ -625,8 +673,9 @@ def main():
 
     attempt(check_spef, report, view(".spef"), cell, netlist_ports)
     attempt(check_gds, report, view(".gds"), cell, arguments.die)
-    attempt(check_sdc, report, view("_func.sdc"), "func")
-    attempt(check_sdc, report, view("_shift.sdc"), "shift")
+    for mode in MODES:
+        attempt(check_sdc, report, view(f"_{mode}.sdc"), mode, netlist_ports)
+        attempt(check_sdc, report, view(f"_{mode}_original.sdc"), f"{mode} original")
 
     if report.failures:
         print(f"{CHECK}: FAIL, {report.failures} problems")

@@ -120,6 +120,13 @@ def main(arguments):
         rename_gds_cell(bad)
     elif case == "sdc_clock_missing":
         rewrite(bad, "_shift.sdc", lambda text: re.sub(r"(?m)^create_clock -name clk_ring.*\n", "", text))
+    elif case == "sdc_helper_sourced":
+        rewrite(bad, "_func.sdc", lambda text: read(os.path.join(good, CELL + "_func_original.sdc")))
+    elif case == "sdc_budget_unreferenced":
+        rewrite(bad, "_shift.sdc", lambda text: re.sub(r" -reference_pin \[get_pins \{[^}]+\}\]", "", text))
+    elif case == "sdc_setup_uncertainty":
+        rewrite(bad, "_func.sdc", lambda text: text.replace(
+            "set_clock_uncertainty -setup 30.0000 clk_core", "set_clock_uncertainty -setup 31.0000 clk_core"))
     else:
         raise SystemExit(f"make_bad_case: unknown case {case}")
     print(f"make_bad_case: wrote {bad}")
