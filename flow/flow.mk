@@ -178,17 +178,24 @@ $(FLOW_RESULTS)/12_detail_route.spef: $(FLOW_STAMPS)/extract.sum | $(FLOW_RESULT
 	@rm -f $@
 	$(call flow_openroad,extract,$(FLOW_SCRIPTS)/extract.tcl)
 
-# Repair on the routed design: scan output buffers and the last hold misses.
-# It routes again, so it takes the router's thread count. Its detailed
-# routing has not converged yet, so the final stage still reads the routed
-# database before it.
+# Repair on the routed design: the last hold misses, and setup where it is
+# missed. Only the nets on new, resized or moved cells are routed again,
+# with every other wire held as it is, on the router's thread count. Each
+# pass is extracted and timed, and a hold miss left after extraction gets
+# a buffer in front of its endpoint in the next pass. The stage also
+# writes the parasitics of its result. The final stage still reads the
+# routed database before it.
 export ECO_HOLD_MARGIN ?= 5
+export ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
+export ECO_PASSES      ?= 3
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_PASSES ROUTE_ITERATIONS
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/extract.sum flow-force
-	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC); \
-	  echo 'SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(ROUTE_CORES)')
+	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/eco.tcl \
+	  $(FLOW_SCRIPTS)/eco_route.tcl $(FUNC_SDC); \
+	  echo '$(foreach setting,$(ECO_SETTINGS),$(setting)=$($(setting))) $(ROUTE_CORES)')
 
 $(FLOW_RESULTS)/13_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_RESULTS)/12_detail_route.spef
-	@rm -f $@
+	@rm -f $@ $(FLOW_RESULTS)/13_eco.spef
 	$(call flow_openroad,eco,$(FLOW_SCRIPTS)/eco.tcl,NUM_CORES=$(ROUTE_CORES))
 
 # Fill, final database, netlist, parasitics and GDS

@@ -1,6 +1,7 @@
 # Repair on the routed design
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
 load_stage eco $::env(RESULTS_DIR)/12_detail_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -8,77 +9,98 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/12_detail_route.spef
 }
 
-set block [ord::get_db_block]
+# Print each corner's worst slack and return the worst hold slack
 proc report_slack { step } {
+  set worst_hold 1
   foreach corner {slow fast} {
-    set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]
-    set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]
-    puts [format "eco: %s %s setup %.1f ps hold %.1f ps" $step $corner $setup $hold]
+    set scene [sta::find_scene $corner]
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    puts [format "eco: %s %s setup %.1f ps hold %.1f ps" $step $corner [expr {1e12 * $setup}] \
+      [expr {1e12 * $hold}]]
   }
+  return $worst_hold
 }
-report_slack "routed"
 
-# Note every cell's place, so that the wires of whatever moves are redone
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
-global_route -start_incremental
+# Legalize and route what changed since the snapshot, then extract the
+# result and time it on its own wires
+proc finish_pass { pass snapshot } {
+  global_connect
+  eco_legalize $snapshot
+  set changes [eco_changes $snapshot]
+  puts [format "eco: pass %d: %d instances added, %d resized, %d moved, %d removed" $pass \
+    [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+    [llength [dict get $changes moved]] [llength [dict get $changes removed]]]
+  eco_route [eco_changed_nets $snapshot]
 
-# Buffer the scan outputs, which the chains reached after the ports were
-# buffered; each last flop's output also feeds logic
-set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
-foreach bterm [$block getBTerms] {
-  if { ![string match scan*out* [$bterm getName]] } {
-    continue
+  eco_extract $::env(RESULTS_DIR)/13_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/13_eco.spef
   }
-  set port_net [$bterm getNet]
-  regsub -all {[][]} [$bterm getName] _ base
-  set inner_net [odb::dbNet_create $block "${base}inner"]
-  foreach iterm [$port_net getITerms] {
-    $iterm connect $inner_net
-  }
-  set buffer [odb::dbInst_create $block $buffer_master "${base}buffer"]
-  [$buffer findITerm A] connect $inner_net
-  [$buffer findITerm Y] connect $port_net
-  set box [lindex [$bterm getBPins] 0]
-  set pin_box [$box getBBox]
-  $buffer setLocation [expr {[$pin_box xMax] + 5000}] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "eco: buffered [$bterm getName] with [$buffer getName]"
+  return [report_slack "pass $pass"]
 }
-global_connect
+
+report_slack routed
+set start_snapshot [eco_snapshot]
 
 # Repair hold with the test controls free, as after the tree
 unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
-detailed_placement
-check_placement -verbose
 
-# Redo the wires of every net on a new or moved cell
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $places $name] && [dict get $places $name] == [$inst getLocation] } {
-    continue
+# Repair setup only where it is missed. Pin swaps, cloning and buffer
+# removal are left out, because they change connections on cells that
+# neither move nor change size, which the router would not be given.
+set worst_setup [expr {min([sta::worst_slack_scene [sta::find_scene slow] max], \
+  [sta::worst_slack_scene [sta::find_scene fast] max])}]
+if { $worst_setup < 0 } {
+  unset_case_analysis [get_ports {scan_enable test_mode}]
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set_case_analysis 0 [get_ports {scan_enable test_mode}]
+}
+set worst_hold [finish_pass 1 $start_snapshot]
+
+# Buffer the endpoints of any hold miss left after extraction. Hold repair
+# drops the routed parasitics of a net that it changes and then restores,
+# and estimates that net afterwards, which can hide a miss of a few ps.
+set pass 1
+while { $worst_hold < 0 && $pass < $::env(ECO_PASSES) } {
+  incr pass
+  set snapshot [eco_snapshot]
+  unset_case_analysis [get_ports {scan_enable test_mode}]
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    dict set endpoints [get_full_name $pin] $pin
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set nets [$net getName] $net
+  set_case_analysis 0 [get_ports {scan_enable test_mode}]
+  if { [dict size $endpoints] == 0 } {
+    stage_error "hold missed by [format %.1f [expr {1e12 * $worst_hold}]] ps, but no endpoint found"
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name pin} $endpoints {
+    set place {}
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm ne "NULL" } {
+      lassign [$iterm getAvgXY] found x y
+      set place [list -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]]
     }
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin {*}$place \
+      -buffer_name eco_hold -net_name eco_hold_net
+    puts "eco: pass $pass: buffered hold endpoint $name"
   }
+  set worst_hold [finish_pass $pass $snapshot]
 }
-dict for {name net} $nets {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+if { $worst_hold < 0 } {
+  puts [format "eco: hold still missed by %.1f ps after %d passes" [expr {-1e12 * $worst_hold}] $pass]
+}
+set changes [eco_changes $start_snapshot]
+puts [format "eco: %d instances added, %d resized, %d moved, %d removed in %d passes" \
+  [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+  [llength [dict get $changes moved]] [llength [dict get $changes removed]] $pass]
 if { ![design_is_routed] } {
   stage_error "some nets are not routed"
 }
