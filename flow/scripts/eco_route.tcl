@@ -574,6 +574,7 @@ proc eco_route_scratch { request_file } {
     if { [eco_touches_tiles region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $tile] } {
       incr kept
     } else {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
       incr removed
     }
