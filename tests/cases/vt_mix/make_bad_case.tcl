@@ -27,7 +27,7 @@ switch $case {
         break
       }
       set name [[$inst getMaster] getName]
-      if { ![string match *_L $name] } {
+      if { ![string match *_L $name] || [$inst isDoNotTouch] } {
         continue
       }
       set twin [[ord::get_db] findMaster "[string range $name 0 end-1]SL"]
