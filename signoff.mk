@@ -25,14 +25,17 @@ signoff: signoff-layout
 	@$(MAKE) --no-print-directory -j2 signoff-command signoff-own
 	@$(MAKE) --no-print-directory signoff-summary
 
-# The routed database, netlist and GDS
+# The routed database, netlist and GDS of both revisions
+REVB_CONFIG := signoff/track_extrapolator_revb.toml
 signoff-layout: $(FLOW_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory revb
 
 # The sign-off command, every check in both modes, runs beside the own
 # checks. It writes its figures to runs/signoff.csv, which is committed
 # with the run's record.
 signoff-command:
 	$(call signoff_step,signoff,signoff run $(CI_CONFIG) --record)
+	$(call signoff_step,signoff_revb,signoff run $(REVB_CONFIG) --record)
 
 # Own checks of the targets that the command does not measure, each
 # followed by its bad cases
@@ -44,6 +47,8 @@ signoff-own:
 	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory check-scan-shift FINAL_NETLIST=$(FINAL_NETLIST))
 	$(call signoff_step,reset_four_state,$(MAKE) --no-print-directory check-reset-four-state FINAL_NETLIST=$(FINAL_NETLIST))
 	$(call signoff_step,netlist_cases,$(MAKE) --no-print-directory check-netlist-cases FINAL_NETLIST=$(FINAL_NETLIST))
+	$(call signoff_step,revb,$(MAKE) --no-print-directory check-revb)
+	$(call signoff_step,revb_cases,$(MAKE) --no-print-directory check-revb-cases)
 
 signoff-summary:
 	@passed=$$(grep -c ' passed$$' $(SIGNOFF_RESULTS)); failed=$$(grep -c ' failed$$' $(SIGNOFF_RESULTS)); \

@@ -11,11 +11,14 @@ functions and registers are specified in *Interface of the sector track
 extrapolator*, and the layout in *Design plan of the sector track
 extrapolator*.
 
-Every figure below names the run that measured it. Route-1 is the routed
-layout, and signoff-1 is the sign-off run on it. The block is **not signed
-off** yet. Signoff-1 left a hold miss of 3.2 ps at FF on one internal path
-(a ring register into the pT SRAM's write data) and no port buffer on the
-nine scan outputs. Neither changes a pin, the outline or the supply pins.
+Every figure below names the run that measured it. Signoff-2 built the
+base layout with one ``make signoff`` from a clean checkout and ran the
+sign-off command on it, and revb-1 applied revision B to that layout as an
+ECO. The base revision is **signed off**, because the sign-off command gave
+SIGNOFF PASS on it in signoff-2. In the same run one of the block's own
+bad-case checks stopped in its case generator, not on the layout, and it
+passed on the same layout afterwards. Revision B awaits the link hub
+owner's approval.
 
 Hand-off views
 --------------
@@ -106,8 +109,8 @@ arcs of the functional mode. For timing in the shift mode, time the block
 flat with its netlist, SPEF and shift constraints.
 
 The kit's extraction rules hold a single corner, so there is one SPEF, and
-you use it at SS, TT and FF alike. Signoff-1 did the same, with 90.0 pF of
-wire capacitance at every corner.
+you use it at SS, TT and FF alike. Signoff-2 did the same, with 100.6 pF
+of wire capacitance at every corner.
 
 The block's constraints take the reference pin of each port budget from
 ``at_mean_arrival``, a procedure of the sign-off command's SDC helper
@@ -129,8 +132,7 @@ to time the block flat with its netlist and SPEF, not with the Liberty
 models. They set no units. Times are in ps and loads in fF, the units of
 the ASAP7 libraries, so read them in a session with the same units. The
 registers are chosen at SS, while sign-off chooses the nearest register
-at each corner anew. At TT and FF the registers named in the delivered
-files lie within 2 ps of that corner's mean arrival (route-1).
+at each corner anew.
 
 Outline and supply pins
 -----------------------
@@ -258,8 +260,8 @@ revision.
      - 124.860
 
 The east and south edges carry no pins. Every functional output is driven
-by a register through a port buffer. The scan outputs have no port buffer
-yet (signoff-1).
+by a register through a port buffer, and each of the nine scan outputs has
+a port buffer as well (signoff-2).
 
 Placing twelve copies
 ---------------------
@@ -328,7 +330,7 @@ The budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. An input delay of 450 ps means that the
 stub data must be stable at the block's pins 450 ps after the clock edge
 as it reaches the block's registers on average. The port registers lie
-within 19.6 ps of that mean (signoff-1). ``cand_data[1:0]`` are always
+within 19.5 ps of that mean (signoff-2). ``cand_data[1:0]`` are always
 zero and have no arc in the models. ``cand_data`` is zero whenever
 ``cand_valid`` is low, and neither stream has back-pressure.
 
@@ -336,7 +338,8 @@ Clock latency
 ~~~~~~~~~~~~~
 
 The block's own tree delays each clock from its pin to the registers as
-follows (route-1, extracted, the mean of early and late arrival).
+follows (signoff-2, extracted, midway between early and late arrival).
+Revision B leaves the tree as it is.
 
 .. list-table::
    :header-rows: 1
@@ -346,26 +349,26 @@ follows (route-1, extracted, the mean of early and late arrival).
      - SRAM clock pins, mean
      - ``clk_ring`` registers, mean
    * - SS
-     - 301.0 / 317.6 / 337.6 ps
-     - 333.0 ps
-     - 105.0 ps
+     - 302.0 / 319.6 / 341.4 ps
+     - 333.2 ps
+     - 104.9 ps
    * - TT
-     - 220.1 / 238.2 / 256.5 ps
-     - 250.8 ps
+     - 221.0 / 239.6 / 256.6 ps
+     - 250.5 ps
      - 79.8 ps
    * - FF
-     - 175.0 / 193.1 / 210.9 ps
-     - 204.0 ps
-     - 65.8 ps
+     - 176.0 / 194.2 / 210.2 ps
+     - 203.5 ps
+     - 65.7 ps
 
 Balance the chip's ``clk_core`` tree so that each copy's clock pin is
 reached earlier than the link hub's registers by the copy's mean
-insertion, 317.6 ps at SS (238.2 ps at TT, 193.1 ps at FF). Most tree builders take this as an insertion
-delay on the macro's clock pin. The Liberty models carry the insertion in
-every arc, so a chip-level timing run with them needs no further margin.
-``clk_ring`` needs no balancing against the hub. The ring passes from copy
-to copy, so time each hop at chip level with the models, on the 20 ns ring
-period.
+insertion, 319.6 ps at SS (239.6 ps at TT, 194.2 ps at FF). Most tree
+builders take this as an insertion delay on the macro's clock pin. The
+Liberty models carry the insertion in every arc, so a chip-level timing
+run with them needs no further margin. ``clk_ring`` needs no balancing
+against the hub. The ring passes from copy to copy, so time each hop at
+chip level with the models, on the 20 ns ring period.
 
 Clocks and resets
 -----------------
@@ -397,7 +400,7 @@ reset pins are timed to reach their synchronizers within one core period.
 Power and IR drop
 -----------------
 
-Signoff-1 measured 57.3 mW per copy in the ``func`` mode at TT, with the
+Signoff-2 measured 57.3 mW per copy in the ``func`` mode at TT, with the
 activity of the sustained workload (a crossing every 25 cycles). The
 eight SRAM macros take 32.2 mW of it, which rests on their typical-only
 views and the 1.2 mW per macro that the analysis adds, so the figure is an
@@ -405,27 +408,29 @@ estimate. Twelve copies draw about 687 mW, or 82 mA per copy at 0.7 V.
 
 The static drop limit is 3% of the supply on each rail, and it covers the
 chip's grid and the block's together, since their drops add. The block's
-share is what signoff-1 measured with every M9 pin fed, and the chip's
-grid must keep its own drop at the block's M9 pins within the rest.
+share is what signoff-2 measured with every M9 pin fed, and the chip's
+grid must keep its own drop at the block's M9 pins within the rest. The
+worst drop on both rails lies at the field map SRAM of lane 6, near the
+south-east corner.
 
 .. list-table::
    :header-rows: 1
 
    * - share
-     - drop
-     - at 0.7 V
+     - ``VDD``
+     - ``VSS``
      - run
    * - limit, each rail
-     - 3%
-     - 21 mV
+     - 3% (21 mV)
+     - 3% (21 mV)
      -
    * - the block, from its M9 pins to the cells
-     - 0.91%
-     - 6.4 mV
-     - signoff-1
+     - 0.91% (6.4 mV)
+     - 0.81% (5.7 mV)
+     - signoff-2
    * - left to the chip, up to the block's M9 pins
-     - 2.09%
-     - 14.6 mV
+     - 2.09% (14.6 mV)
+     - 2.19% (15.3 mV)
      -
 
 Ring master
@@ -473,30 +478,35 @@ Eight core chains run from ``scan_in[n]`` to ``scan_out[n]`` on
 ``scan_ring_out`` on ``clk_ring``. Chains do not mix clocks, so they need
 no lockup latches. Each core chain holds 1,567 flops and the ring chain
 139, 12,675 in all, so a core load takes 1,567 shift cycles, about 15.7 us
-at 100 MHz. A shift through every chain of the final netlist passed on
-route-1. In the shift mode ``test_mode`` connects the reset pins straight
-to the logic in place of the synchronizers, and ``scan_enable`` opens every
-clock gate. The 18 synchronizer flops are the only flops outside the
-chains. Hold both test pins at 0 in functional use.
+at 100 MHz. A shift of 2,591 cycles through every chain of the final
+netlist gave no differing bit in signoff-2. In the shift mode
+``test_mode`` connects the reset pins straight to the logic in place of
+the synchronizers, and ``scan_enable`` opens every clock gate. The 18
+synchronizer flops are the only flops outside the chains. Hold both test
+pins at 0 in functional use.
 
 Revision B
 ----------
 
 Revision B follows the link hub's revision B floorplan, which awaits the
-hub owner's approval. It is therefore not part of the base hand-off and
-has not been built. It moves the candidate bus to the east end of the
-north edge in descending bit order (``cand_data[63]`` westmost, then down
-to ``cand_data[0]``, with ``cand_first`` and ``cand_valid`` at the east
-end), within the free stretch east of the pT SRAM. It raises the stub
-input delay to 550 ps and the candidate output delay to 500 ps. Function,
-latency, the outline, the supply pins, every other pin and the clock tree
-stay as they are, so the placement rules above hold for both revisions.
+hub owner's approval, so it is not part of the base hand-off. It moves the
+candidate bus to the east end of the north edge in descending bit order
+(``cand_data[63]`` westmost, then down to ``cand_data[0]``, with
+``cand_first`` and ``cand_valid`` at the east end), within the free
+stretch east of the pT SRAM. It raises the stub input delay to 550 ps and
+the candidate output delay to 500 ps. Function, latency, the outline, the
+supply pins, every other pin and the clock tree stay as they are, so the
+placement rules above hold for both revisions.
 
-Revision B is an ECO on the base revision's routed database. Its views
-come from ``make views-revb``. On the base layout the revision B budgets
-already leave 219.1 ps of setup slack at the stub inputs and 233.1 ps at
-the candidate outputs at SS (route-1). Rows marked *to come* are filled
-in by revision B's sign-off run.
+Revision B is an ECO on the base revision's routed database. Revb-1
+applied it to signoff-2's layout, and the sign-off command gave SIGNOFF
+PASS on the result under revision B's own configuration. That
+configuration holds the clock tree, the logic, the outline and every pin
+but the 66 candidate pins to the base, and it found no change among them.
+``eco/revb_touched.csv`` lists each touched instance with its cell and
+position before and after. The views come from ``make views-revb``. On the
+base layout the revision B budgets already left 216.7 ps of setup slack at
+the stub inputs and 249.2 ps at the candidate outputs at SS (signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -505,17 +515,34 @@ in by revision B's sign-off run.
      - revision B
      - run
    * - candidate bus position on the north edge (um from the west edge)
-     - *to come*
-     - revision B sign-off
-   * - setup slack at SS, stub inputs and candidate outputs
-     - *to come*
-     - revision B sign-off
-   * - hold slack at FF
-     - *to come*
-     - revision B sign-off
-   * - power in ``func`` at TT, and static drop from the M9 pins
-     - *to come*
-     - revision B sign-off
+     - 234.204 (``cand_data[63]``) to 259.164 (``cand_valid``), 0.384 um
+       apart
+     - revb-1
+   * - instances touched, of at most 1,500
+     - 130: 64 resized and 84 moved (18 of them both), none added or
+       removed
+     - revb-1
+   * - port setup slack at SS, 550 ps in and 500 ps out
+     - +216.0 ps at the stub inputs, +185.2 ps at the candidate outputs
+     - revb-1
+   * - port hold slack at FF
+     - +7.7 ps at the stub inputs, +69.1 ps at the candidate outputs
+     - revb-1
+   * - worst setup slack at SS, worst hold slack at FF
+     - +10.2 ps, +6.8 ps
+     - revb-1
+   * - port registers from the mean clock arrival
+     - 19.6 ps at most
+     - revb-1
+   * - power in ``func`` at TT
+     - 57.3 mW
+     - revb-1
+   * - static drop from the M9 pins, ``VDD`` and ``VSS``
+     - 0.91% (6.4 mV), 0.81% (5.7 mV)
+     - revb-1
+   * - sign-off command
+     - SIGNOFF PASS
+     - revb-1
 
 Estimates
 ---------

@@ -700,11 +700,25 @@ port budgets count from the mean clock arrival at the registers, and
 setup and hold are repaired. The test controls are left free during
 repair, so the shift paths get their hold buffers too.
 
+Before that repair, each scan chain is reordered so that the flops on one
+clock leaf follow each other. Stitching by location alone would cross a
+leaf boundary at most links, and each crossing needs hold buffers for the
+skew between the two leaves. The leaves keep the chain's serpentine order
+at their members' mean position. This leaves 986 leaf crossings in the
+nine chains instead of 5,712, and the repair after the tree put in 2,005
+hold buffers instead of 5,753 (cts-ab-1).
+
+Hold is repaired with a margin of 15 ps, and of 25 ps at the SRAM inputs,
+through a clock uncertainty on the SRAM clock pins that only the repair
+sees. On route-1, register inputs lost up to 8 ps of hold and SRAM inputs
+up to 15 ps at FF between the global-route estimate and the extracted
+layout, because the estimate overstates the capacitance of short nets.
+
 ``clk_ring`` enters at the west edge and has a small tree of its own, to
 the ring unit.
 
 The table gives the insertion delay at the register clock pins, from the
-clock port, on the extracted route-1 layout. Each arrival is the mean of
+clock port, on the extracted signoff-2 layout. Each arrival is the mean of
 the early and late arrival, so the derates cancel. The spread is the
 largest minus the smallest. Both modes give the same figures.
 
@@ -718,23 +732,23 @@ largest minus the smallest. Both modes give the same figures.
      - ``clk_ring`` registers, mean
      - spread
    * - SS
-     - 301.0 / 317.6 / 337.6 ps
-     - 36.6 ps
-     - 333.0 ps
-     - 105.0 ps
-     - 11.7 ps
+     - 302.0 / 319.6 / 341.4 ps
+     - 39.5 ps
+     - 333.2 ps
+     - 104.9 ps
+     - 11.1 ps
    * - TT
-     - 220.1 / 238.2 / 256.5 ps
-     - 36.4 ps
-     - 250.8 ps
+     - 221.0 / 239.6 / 256.6 ps
+     - 35.6 ps
+     - 250.5 ps
      - 79.8 ps
-     - 10.6 ps
+     - 10.1 ps
    * - FF
-     - 175.0 / 193.1 / 210.9 ps
-     - 35.9 ps
-     - 204.0 ps
-     - 65.8 ps
-     - 10.4 ps
+     - 176.0 / 194.2 / 210.2 ps
+     - 34.2 ps
+     - 203.5 ps
+     - 65.7 ps
+     - 9.9 ps
 
 Sizes and margins
 -----------------
@@ -856,14 +870,22 @@ Revision B is signed off as the configuration
 budgets are 450 ps in and 400 ps out, and adds its own targets of 550 ps
 input and 500 ps output on the stub and candidate ports. These are checked
 on the final extracted ECO layout at both corners, SS and FF. A
-``[frozen]`` table holds the frozen clock tree, macros and pins. The ECO
-and this configuration are not built yet.
+``[frozen]`` table holds the frozen clock tree, the logic, the outline and
+every pin but the candidate bus.
 
 The base floorplan prepares for the revision. The east part of the north
 edge holds no pin and little logic, the selector with the output register
 sits between the two pin sites, and the wires from it can cross the pT SRAM
-on M5 to M7. The output path then needs only new buffers, about four for
-the 100 um.
+on M5 to M7. The ECO (``eco/revb.tcl``) moves the 66 candidate pins to
+the east end, cand_data[63] at 234.2 um to cand_valid at 259.2 um on M5
+at the base pitch, moves their port buffers under them, and sizes the 64
+inverters that drive the moved wires up to INVx3. No repeater is added. On
+route-1, 117 BUFx4 repeaters at 50 um gave +84.5 ps on the candidate paths
+with placement estimates, and the stronger inverters gave +224 ps. Only
+the stub and candidate paths are open to repair, unchanged cells stay
+locked, and only the changed nets are routed, with every other wire held.
+On the signoff-2 layout it touched 130 instances (64 resized, 84 moved,
+none added or removed) and routed 194 nets (revb-1).
 
 Verification
 ------------
@@ -984,9 +1006,12 @@ message.
 Every legal ``LANES`` from 7 to 10 is elaborated in CI, since the bench
 cannot override parameters and the seed map must hold across the whole
 range. The SDC sets no limit on clock slew, so the project has no own
-clock slew check, and the sign-off command judges the clock pins' slew. The
-ECO's count of added, resized or moved instances belongs to revision B,
-which is not built yet.
+clock slew check, and the sign-off command judges the clock pins' slew.
+Revision B has its own checks, run by ``make check-revb``: the count of
+added, resized, moved and removed instances against 1,500, the macros and
+every pin but the candidate bus against the base, the candidate bus at the
+east end in descending order, and its port budgets at SS and FF on its
+extracted layout.
 
 The scan outputs may stay unknown after a functional reset, because they
 carry no function in that mode. Every other output, data included, must be

@@ -65,3 +65,11 @@ ci-4
 The same on a fresh clone of commit 08d60c1, with the machine otherwise
 idle: 25 min 56 s, ``6 passed, 0 failed``. Only run records changed after
 it.
+
+ci-5
+----
+
+The same on a fresh clone of commit 9ed2b71, in which ``make ci`` runs
+the function checks and the elaboration beside the flow (``make -j3``):
+24 min 30 s, ``6 passed, 0 failed``. Signoff-2's synthesis and placement
+ran on the machine at the same time, with its eight threads.
