@@ -73,3 +73,11 @@ The same on a fresh clone of commit 9ed2b71, in which ``make ci`` runs
 the function checks and the elaboration beside the flow (``make -j3``):
 24 min 30 s, ``6 passed, 0 failed``. Signoff-2's synthesis and placement
 ran on the machine at the same time, with its eight threads.
+
+ci-6
+----
+
+The same on a fresh clone of commit be257f5: 28 min 36 s, ``6 passed, 0
+failed``. Global placement took 782 s against 540 s in signoff-2, because
+revision B's hand-off views were being built beside it. Only run records
+and documents changed after it.

@@ -134,3 +134,11 @@ rose by 100 ps. The worst candidate output at SS is ``cand_data[52]``,
 whose wire now runs about 100 um east across the pT SRAM. The run's
 figures were added to ``runs/signoff.csv`` as the rows of
 ``track_extrapolator_revb``.
+
+Views
+-----
+
+``make views-revb`` then built revision B's hand-off views from these
+results in 1,557 s, and their consistency check passed. The base views
+were built from signoff-2's results in 1,107 s with ``make views``, and
+their check passed too.

@@ -83,7 +83,9 @@ Open:
 * `make signoff` now also builds revision B and runs its sign-off and own
   checks, but it has not been run in that form. Revb-1 ran the same steps
   one at a time.
-* Release 1.0 is not made.
+* Release 1.0 is not made. The hand-off views of both revisions were built
+  from signoff-2 and revb-1 and passed their check (`runs/revb-1.rst`),
+  but `make signoff` does not build them.
 
 Not run or not judged: the DRC deck ran on 76 of the die's 378 windows, and
 57,556 markers in 17 rules that stock blocks also break were not judged.
