@@ -18,7 +18,8 @@ define signoff_step
 	fi
 endef
 
-.PHONY: signoff signoff-layout signoff-command signoff-own signoff-summary
+.PHONY: signoff signoff-layout signoff-command signoff-own signoff-summary \
+  release release-base release-revb release-views
 signoff: signoff-layout
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_RESULTS)
@@ -53,3 +54,20 @@ signoff-own:
 signoff-summary:
 	@passed=$$(grep -c ' passed$$' $(SIGNOFF_RESULTS)); failed=$$(grep -c ' failed$$' $(SIGNOFF_RESULTS)); \
 	  cat $(SIGNOFF_RESULTS); echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
+
+# The release run: make signoff, then the sign-off command's release bars
+# (nothing may be open) on both configurations, beside the hand-off views
+# of both revisions built from the same databases. Fails when one fails.
+release: signoff
+	@$(MAKE) --no-print-directory -j3 release-base release-revb release-views
+	@$(MAKE) --no-print-directory signoff-summary
+
+release-base:
+	$(call signoff_step,release,signoff run $(CI_CONFIG) --release)
+
+release-revb:
+	$(call signoff_step,release_revb,signoff run $(REVB_CONFIG) --release)
+
+release-views:
+	$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	$(call signoff_step,views_revb,$(MAKE) --no-print-directory views-revb)

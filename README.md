@@ -113,7 +113,8 @@ missing.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants and the elaboration at LANES 7 to 10, beside the flow through global placement and scan chains, the floorplan check and its bad cases, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow from a clean checkout to the routed database, netlist, parasitics and GDS, then `signoff run signoff/track_extrapolator.toml --record` beside the own checks with their bad cases; it fails when one of them fails |
+| `make signoff` | the whole flow from a clean checkout to the routed database, netlist, parasitics and GDS of both revisions (`make revb` included), then `signoff run --record` on both configurations beside the own checks with their bad cases; it fails when one of them fails |
+| `make release` | `make signoff`, then `signoff run --release` on both configurations beside `make views` and `make views-revb`; it fails when one of them fails |
 | `make flow-gds` | the flow alone, synthesis to GDS, each stage restarting from the one whose inputs changed |
 | `make flow-eco` | the repair stage on the routed design, which routes only the changed nets (not part of the path to GDS) |
 | `make revb` | revision B: the ECO on a copy of the base's final database, to GDS, in `build/revb/results/` (`6_final.odb`, `.gds`, `.v`, `_pg.v`, `.spef`), and the record of touched instances `eco/revb_touched.csv` |
