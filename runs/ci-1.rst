@@ -81,3 +81,14 @@ The same on a fresh clone of commit be257f5: 28 min 36 s, ``6 passed, 0
 failed``. Global placement took 782 s against 540 s in signoff-2, because
 revision B's hand-off views were being built beside it. Only run records
 and documents changed after it.
+
+ci-7
+----
+
+The same on a fresh clone of commit 6237687, which added ``make
+release``: 34 min 4 s (2,044 s), ``6 passed, 0 failed``. The release run's
+synthesis, placement and clock trees ran beside it on eight threads, and so
+did a ``signoff run --release`` trial on signoff-2's database. The CI
+run and the trial were given a lower priority (nice 10) than the release
+run a few minutes after they started.
+

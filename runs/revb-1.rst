@@ -80,6 +80,13 @@ port budgets passed at SS and FF on the extracted layout. ``make
 check-revb-cases`` passed, with each of its nine bad cases failing its
 check with its own message.
 
+The budget check also noted 151 drivers without parasitics outside the
+bus paths. Read afterwards on revb-1's database with
+``report_parasitic_annotation -report_unannotated``, all 151 are output
+pins of the clock tree builder's dummy loads (``clkload*`` inverters,
+whose outputs are left unconnected by design to even out the leaf
+loads), so no net lacks its parasitics.
+
 Sign-off
 --------
 
@@ -100,7 +107,10 @@ shorts.
    * - figure
      - base (signoff-2)
      - revision B (revb-1)
-   * - setup, func, SS / TT / FF (ps)
+   * - setup, func, SS / TT / FF, every endpoint (ps)
+     - +10.2 / +274.0 / +414.8
+     - +10.2 / +261.6 / +295.3
+   * - setup, func, SS / TT / FF, register and SRAM endpoints (ps)
      - +10.2 / +274.0 / +414.8
      - +10.2 / +274.0 / +316.2
    * - worst output setup, func, SS (ps)
@@ -128,7 +138,13 @@ shorts.
      - 0.91% / 0.81%
      - 0.91% / 0.81%
 
-The worst setup path at FF moves to a stub input,
+An earlier version of this table gave revision B's register and SRAM
+endpoints (+274.0 and +316.2 ps at TT and FF) in the row of every
+endpoint. The command's figures for that row, which include the outputs,
+are +261.6 and +295.3 ps, set by the candidate outputs at their 500 ps
+budget (``cand_data[21]`` at TT, ``cand_data[3]`` at FF).
+
+The worst register path at FF moves to a stub input,
 ``stub_data[145]`` into ``store/beat_data[145]``, because the input delay
 rose by 100 ps. The worst candidate output at SS is ``cand_data[52]``,
 whose wire now runs about 100 um east across the pT SRAM. The run's
