@@ -178,8 +178,8 @@ $(FLOW_RESULTS)/12_detail_route.spef: $(FLOW_STAMPS)/extract.sum | $(FLOW_RESULT
 	@rm -f $@
 	$(call flow_openroad,extract,$(FLOW_SCRIPTS)/extract.tcl)
 
-# Repair on the routed design: the last hold misses, and setup where it is
-# missed. Only the nets on new, resized or moved cells are routed again,
+# Repair on the routed design: slew and capacitance on the extracted wires
+# with a 5% margin, the last hold misses, and setup where it is missed. Only the nets on new, resized or moved cells are routed again,
 # with every other wire held as it is, on the router's thread count. Each
 # pass is extracted and timed, and a hold miss left after extraction gets
 # a buffer in front of its endpoint in the next pass. The stage also
@@ -188,7 +188,9 @@ $(FLOW_RESULTS)/12_detail_route.spef: $(FLOW_STAMPS)/extract.sum | $(FLOW_RESULT
 export ECO_HOLD_MARGIN ?= 5
 export ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 export ECO_PASSES      ?= 3
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_PASSES ROUTE_ITERATIONS
+export ECO_SLEW_MARGIN ?= 5
+export ECO_CAP_MARGIN  ?= 5
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_PASSES ECO_SLEW_MARGIN ECO_CAP_MARGIN ROUTE_ITERATIONS
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/extract.sum flow-force
 	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/eco.tcl \
 	  $(FLOW_SCRIPTS)/eco_route.tcl $(FUNC_SDC); \

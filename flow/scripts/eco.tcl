@@ -44,6 +44,12 @@ proc finish_pass { pass snapshot } {
 report_slack routed
 set start_snapshot [eco_snapshot]
 
+# Repair slew and capacitance on the extracted wires first, with a small
+# margin under the Liberty limits. Repair at global route keeps 20%, but
+# the router's detours on some long scan links went past that.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+report_slack "design repaired"
+
 # Repair hold with the test controls free, as after the tree
 unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
