@@ -12,13 +12,17 @@ extrapolator*, and the layout in *Design plan of the sector track
 extrapolator*.
 
 Every figure below names the run that measured it. Signoff-2 built the
-base layout with one ``make signoff`` from a clean checkout and ran the
-sign-off command on it, and revb-1 applied revision B to that layout as an
-ECO. The base revision is **signed off**, because the sign-off command gave
-SIGNOFF PASS on it in signoff-2. In the same run one of the block's own
-bad-case checks stopped in its case generator, not on the layout, and it
-passed on the same layout afterwards. Revision B awaits the link hub
-owner's approval.
+base layout with one ``make signoff`` from a clean checkout, and the
+sign-off command gave SIGNOFF PASS on it; revb-1 applied revision B to
+that layout as an ECO and passed as well. Release-1, the first ``make
+release`` at commit 6237687, built both revisions again from the same flow
+files, and the sign-off command gave SIGNOFF FAIL on both: three pins on
+one long scan link exceed the 320 ps slew limit at SS (332.7 ps at
+worst), while every other check passed. **Neither revision from release-1
+is signed off, and release 1.0 is not made.** Views built from release-1
+carry that slew miss. Revision B awaits the link hub owner's approval.
+Release-1's figures differ from signoff-2's by a few ps
+(``runs/release-1.rst``).
 
 Hand-off views
 --------------

@@ -141,6 +141,16 @@ violations and of the sign-off deck's judged markers.
      - 0 router, 0 deck
      - 254.88 x 127.44
      - `revb-1 <revb-1.rst>`_
+   * - release-1
+     - 6237687
+     - make release from a clean checkout: both revisions to GDS, full sign-off of both, own checks; stopped before the release bars
+     - +8.4
+     - 0
+     - +6.7
+     - 0
+     - 0 router, 0 deck; 3 slew pins over
+     - 254.88 x 127.44
+     - `release-1 <release-1.rst>`_
    * - function-1
      - 21ba61a
      - sign-off design, bench, coverage, mutants
@@ -233,3 +243,6 @@ gives the core's width and height in um. The CI run of each landing
 repeats the flow through global placement from a clean checkout.
 Signoff-2 is the deciding run of the base design, and it rewrote
 ``runs/signoff.csv``. Revb-1 added revision B's rows to that file.
+Release-1 rewrote both configurations' rows; it missed the slew limit on
+three pins, so the file holds the figures of a run that was not signed
+off.

@@ -8,7 +8,7 @@ to the link hub, 66 cycles after the crossing's first stub beat. A
 configuration ring on its own 50 MHz clock loads the field maps, windows and
 pT table and reads the counters.
 
-![Routed layout, signal layers M2 to M7, run signoff-2](runs/signoff-2.png)
+![Routed layout of the base revision, signal layers M2 to M7, run release-1](runs/release-1.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (units, pipeline, floorplan, clocking, sizes and
@@ -16,53 +16,57 @@ margins). `doc/design_review.rst` holds the review findings and the test or
 run that covers each. `doc/integration.rst` has the notes for chip
 integration.
 
-**Status.** The base design is signed off: `signoff run` gave SIGNOFF PASS
-on the layout that one `make signoff` built from a clean checkout
-(signoff-2). In that same run one own check's bad-case generator failed,
-and `make signoff` failed with it. The generator was fixed, and the check
-passed on the same layout, but `make signoff` has not yet passed as one
-command. Revision B was applied as an ECO to that layout, and the sign-off
-command gave SIGNOFF PASS on it against its own budgets (revb-1). Revision
-B awaits the link hub owner's approval.
+**Status. Not signed off, and release 1.0 is not made.** The release run
+(release-1), one `make release` from a clean checkout at commit 6237687,
+built both revisions to GDS, and every own check passed, but the sign-off
+command gave SIGNOFF FAIL on both: three pins on one long scan link exceed
+the 320 ps slew limit at SS, the worst at 332.7 ps. Both misses are in
+`signoff/pending` with their cause. The previous full run, signoff-2,
+built the base layout from the same flow files and passed every check of
+the sign-off command with a worst slew of 315.3 ps on the same class of
+net; revision B passed on it too (revb-1). The flow does not repeat
+exactly from global routing on, and release-1's routing fell on the other
+side of the limit. Revision B awaits the link hub owner's approval.
 
 **RTL freeze.** The RTL was frozen at commit 7a8a788, and with it the
 outline: die 263.52 x 131.76 um, core 254.88 x 127.44 um.
 
 ## Targets and results
 
-Figures come from the runs named, on the flow files and RTL of the commit
-given. Signoff-2 built the layout at 9ed2b71 and ran sign-off at 0c956ae,
-which differs only in `signoff.mk`. Runs are described in `runs/runs.rst`.
+Figures come from release-1 at commit 6237687, whose flow files and RTL
+are those of signoff-2 (9ed2b71) and the RTL freeze. Runs are described in
+`runs/runs.rst`, release-1 in `runs/release-1.rst`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock setup, func and shift, SS, 5% OCV, 30 ps uncertainty | 1.0 ns, met | met: WNS +10.2 ps in func, +574.9 ps in shift, extracted | signoff-2 | 9ed2b71 |
-| hold at every corner, both modes | met | met: +11.7 ps at SS, +11.2 ps at TT, +6.8 ps at FF | signoff-2 | 9ed2b71 |
-| stub input delay, candidate output delay, ring ports | 450 ps, 400 ps, 8 ns | met, timed in sign-off against the mean clock arrival | signoff-2 | 9ed2b71 |
-| port registers near the mean clock arrival | 30 ps | 19.5 ps at most | signoff-2 | 9ed2b71 |
-| clock pin slew at typical | 60 ps | 45.5 ps | signoff-2 | 9ed2b71 |
-| clock insertion and spread, clk_core at SS | none | 319.6 ps mean, 39.5 ps spread over the registers | signoff-2, own check | 9ed2b71 |
-| latency, first stub beat to last candidate beat | at most 68 cycles | 66 cycles for every crossing, RTL and final netlist | signoff-2 | 9ed2b71 |
-| throughput | one frame per 25 cycles | 25 cycles per crossing | signoff-2 | 9ed2b71 |
-| size | about 50,000 cells; LANES 7 to 10, nearest 50,000 | LANES 7; 80,870 logic cells in the synthesized netlist, 88,959 placed cells after scan, tree and repair | signoff-2 | 9ed2b71 |
-| utilization | 48% at the start | 47.9% at floorplan, 49.3% routed (cells, taps and macros over the core) | signoff-2, own check | 9ed2b71 |
-| outline | 2:1, long edge north, fixed at RTL freeze | die 263.52 x 131.76 um, core 254.88 x 127.44 um | signoff-2, own check | 9ed2b71 |
-| pins | buses north in the hub's order, the rest west | as specified | signoff-2, own check | 9ed2b71 |
-| SLVT share | at most 35% of cells | 12.97% | signoff-2, own check | 9ed2b71 |
-| signal layers | M1 to M7 | M2 to M7, 588.2 mm of wire | signoff-2 | 9ed2b71 |
-| IR drop | 3% per rail, 1.2 mW per macro | 0.91% on VDD (6.4 mV), 0.81% on VSS; workload power 57.3 mW | signoff-2 | 9ed2b71 |
-| routing, DRC, LVS, antennas | clean | 0 router violations; 0 judged DRC markers (deck on 76 of 378 windows); LVS by trace clean; no antenna rules in the kit | signoff-2 | 9ed2b71 |
-| electrical | Liberty and SDC limits, a buffer at each port | met; worst slew 315.3 ps against 320 ps | signoff-2 | 9ed2b71 |
-| equivalence, bench on the final netlist, crossings | pass | pass | signoff-2 | 9ed2b71 |
-| coverage | 90% of lines and branches | 100% lines, 99.4% branches | signoff-2 | 9ed2b71 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff-2 | 9ed2b71 |
-| scan | shift through every chain | 9 chains, 12,675 flops, 2,591 cycles, every bit as expected | signoff-2, own check | 9ed2b71 |
-| reset | no control output unknown after reset, four-state | every output but the scan outputs known and zero | signoff-2, own check | 9ed2b71 |
-| revision B budgets on the base layout | 550 ps in, 500 ps out | stub inputs +216.7 ps, candidate outputs +249.2 ps of setup slack at SS | signoff-2, own check | 9ed2b71 |
-| revision B: candidate bus at the east end, descending | north edge, east end, mirror of the base order | cand_data[63] at 234.2 um to cand_valid at 259.2 um on M5 at the base pitch; every other pin and macro as in the base | revb-1, own check | 7eba638 |
-| revision B: ECO size | at most 1,500 instances added, resized or moved | 130: 64 resized, 84 moved (18 of them also resized), 0 added, 0 removed | revb-1, own check | 7eba638 |
-| revision B: its own budgets, 550 ps in, 500 ps out | met at sign-off | met: candidate outputs +185.2 ps at SS, stub inputs +216.0 ps at SS and +7.7 ps of hold at FF | revb-1, own check | 7eba638 |
-| revision B: sign-off | SIGNOFF PASS, clock tree, logic, outline and other pins frozen | SIGNOFF PASS; setup +10.2 ps at SS, hold +6.8 ps at FF; 0 frozen changes outside the candidate pins; equivalent to the synthesized netlist | revb-1 | 7eba638 |
+| core clock setup, func and shift, SS, 5% OCV, 30 ps uncertainty | 1.0 ns, met | met: WNS +8.4 ps in func, +583.8 ps in shift, extracted | release-1 | 6237687 |
+| hold at every corner, both modes | met | met: +15.6 ps at SS, +13.0 ps at TT, +6.7 ps at FF | release-1 | 6237687 |
+| stub input delay, candidate output delay, ring ports | 450 ps, 400 ps, 8 ns | met, timed in sign-off against the mean clock arrival | release-1 | 6237687 |
+| port registers near the mean clock arrival | 30 ps | 17.9 ps at most | release-1 | 6237687 |
+| clock pin slew at typical | 60 ps | 43.2 ps | release-1 | 6237687 |
+| clock insertion and spread, clk_core at SS | none | 320.6 ps mean, 38.4 ps spread over the registers | release-1, own check | 6237687 |
+| latency, first stub beat to last candidate beat | at most 68 cycles | 66 cycles for every crossing, RTL and final netlist | release-1 | 6237687 |
+| throughput | one frame per 25 cycles | 25 cycles per crossing | release-1 | 6237687 |
+| size | about 50,000 cells; LANES 7 to 10, nearest 50,000 | LANES 7; 80,870 logic cells in the synthesized netlist, 88,959 placed cells after scan, tree and repair | release-1 | 6237687 |
+| utilization | 48% at the start | 47.9% after the scan swap (signoff-2, same netlist and floorplan), 49.27% routed (cells, taps and macros over the core) | release-1, own check | 6237687 |
+| outline | 2:1, long edge north, fixed at RTL freeze | die 263.52 x 131.76 um, core 254.88 x 127.44 um | release-1, own check | 6237687 |
+| pins | buses north in the hub's order, the rest west | as specified | release-1, own check | 6237687 |
+| SLVT share | at most 35% of cells | 12.97% | release-1, own check | 6237687 |
+| signal layers | M1 to M7 | M2 to M7, 588.0 mm of wire | release-1 | 6237687 |
+| IR drop | 3% per rail, 1.2 mW per macro | 0.91% on VDD (6.4 mV), 0.81% on VSS; workload power 57.3 mW | release-1 | 6237687 |
+| routing, DRC, LVS, antennas | clean | 0 router violations; 0 judged DRC markers (deck on 76 of 378 windows); LVS by trace clean; no antenna rules in the kit | release-1 | 6237687 |
+| electrical | Liberty and SDC limits, a buffer at each port | **missed**: 3 pins over the 320 ps slew limit at SS, worst 332.7 ps on a 93 um scan link (signoff-2: met, worst 315.3 ps); a buffer at each port | release-1 | 6237687 |
+| equivalence, bench on the final netlist, crossings | pass | pass | release-1 | 6237687 |
+| coverage | 90% of lines and branches | 100% lines, 99.4% branches | release-1 | 6237687 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release-1 | 6237687 |
+| scan | shift through every chain | 9 chains, 12,675 flops, 2,591 cycles, every bit as expected | release-1, own check | 6237687 |
+| reset | no control output unknown after reset, four-state | every output but the scan outputs known and zero | release-1, own check | 6237687 |
+| revision B budgets on the base layout | 550 ps in, 500 ps out | stub inputs +215.3 ps, candidate outputs +245.4 ps of setup slack at SS | release-1, own check | 6237687 |
+| revision B: candidate bus at the east end, descending | north edge, east end, mirror of the base order | cand_data[63] at 234.2 um to cand_valid at 259.2 um on M5 at the base pitch; every other pin and macro as in the base | release-1, own check | 6237687 |
+| revision B: ECO size | at most 1,500 instances added, resized or moved | 130: 64 resized, 84 moved (18 of them also resized), 0 added, 0 removed | release-1, own check | 6237687 |
+| revision B: its own budgets, 550 ps in, 500 ps out | met at sign-off | met: candidate outputs +169.8 ps at SS, stub inputs +215.3 ps at SS and +8.9 ps of hold at FF | release-1, own check | 6237687 |
+| revision B: sign-off | SIGNOFF PASS, clock tree, logic, outline and other pins frozen | **SIGNOFF FAIL** on the base layout's 3 slew pins, every other check passed: setup +8.4 ps at SS, hold +6.7 ps at FF; 0 frozen changes outside the candidate pins; equivalent to the synthesized netlist (revb-1 on signoff-2's layout: SIGNOFF PASS) | release-1 | 6237687 |
+
 ## Closed and open
 
 Closed: the specification and review table, the reference model, the RTL
@@ -70,25 +74,33 @@ at full size (LANES 7, eight SRAM macros), the testbench with twelve runs,
 coverage and mutants, the constraints for `func` and `shift`, and the flow
 from synthesis to GDS: floorplan, power grid, scan chains with a buffer at
 each scan output, placement, clock trees with the chains ordered by clock
-leaf, routing, fill and GDS. Signoff-2 passed every check of the sign-off
-command on the base layout. The repair stage on the routed design
-(`make flow-eco`) routes only the changed nets and converged on route-1's
-hold miss (eco-1). The hand-off views are built by `make views`.
+leaf, routing, fill and GDS. Revision B as an ECO on the base's routed
+database (`make revb`), within its 1,500-instance bound, with its own
+sign-off configuration and own checks. `make signoff` and `make release`
+run everything from a clean checkout; in release-1 every own check passed
+and every check of the sign-off command but `electrical`. The repair stage
+on the routed design (`make flow-eco`) routes only the changed nets and
+converged on route-1's hold miss (eco-1). The hand-off views of both
+revisions are built by `make views` and `make views-revb` and pass their
+consistency check.
 
 Open:
 
-* `make signoff` as one passing command. In signoff-2 the bad-case
-  generator of `check-layout-cases` stopped on a dont_touch cell. It was
-  fixed afterwards, and the check passed on the same layout.
-* `make signoff` now also builds revision B and runs its sign-off and own
-  checks, but it has not been run in that form. Revb-1 ran the same steps
-  one at a time.
-* Release 1.0 is not made. The hand-off views of both revisions were built
-  from signoff-2 and revb-1 and passed their check (`runs/revb-1.rst`),
-  but `make signoff` does not build them.
+* The slew limit on long scan links (`signoff/pending`). Release-1 has
+  3 pins over 320 ps at SS on one 93 um link from lane 3 to lane 6, worst
+  332.7 ps; the global route estimate gave that net 18.0 fF of wire and
+  extraction 24.0 fF. Repair at global route keeps 20% under the limit by
+  the estimate, which is not enough for such nets. The repair stage now
+  also repairs slew on the extracted wires (fbcc3ec), but it has not run
+  with that change and is not yet in the path to GDS.
+* Hence no `make signoff` has passed as one command, and release 1.0 is
+  not made: `signoff run --release` has not run on a layout from `make
+  release`. On signoff-2's database it gave SIGNOFF PASS at 6237687.
+* The flow does not repeat exactly from global routing on (release-1
+  against signoff-2, same flow files and thread counts).
 
 Not run or not judged: the DRC deck ran on 76 of the die's 378 windows, and
-57,556 markers in 17 rules that stock blocks also break were not judged.
+57,651 markers (release-1, base) in 17 rules that stock blocks also break were not judged.
 The kit has no antenna rules and no LVS deck, so LVS traced the GDS's metal
 to the cells' pins without extracting devices. The SRAMs have typical
 timing views only, so paths through them are estimates with a 10% derate.
@@ -128,8 +140,10 @@ The base GDS and netlists are written to `build/flow/results/`
 (`6_final.gds`, `6_final.v`, `6_final_pg.v`), and revision B's to
 `build/revb/results/`.
 
-`make signoff` took 3 h 12 min in signoff-2, on eight threads and twelve
-for detailed routing, which took 101 minutes of it. `make revb` takes
-about 12 minutes on four threads. The own checks write to
+`make signoff` with both revisions took 4 h 35 min in release-1, on eight
+threads and twelve for detailed routing, which took 121 minutes of it; the
+base alone took 3 h 12 min in signoff-2. `make revb` takes about 15
+minutes on four threads, and each configuration's sign-off about 32
+minutes. The own checks write to
 `build/checks/`, the sign-off command to `build/signoff/`. Build results go
 to `build/`, which is not committed.
