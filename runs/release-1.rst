@@ -85,13 +85,14 @@ exactly from global routing on: the clock tree repair matched signoff-2
 to the tenth of a ps, but global routing read +13.0 ps of setup at SS
 against +13.8 and added 21 slew and 252 hold buffers against 24 and 249.
 
-Two fixes follow, neither run yet:
+Two fixes follow:
 
 * Repair on the extracted wires. Commit fbcc3ec makes the repair stage on
   the routed design (``make flow-eco``) run ``repair_design`` on the
-  extracted parasitics with a 5% margin before hold repair, routing only
-  the changed nets. The stage is not yet in the path to GDS, and it has
-  not run with this change.
+  extracted parasitics with a 5% margin (304 ps) before hold repair,
+  routing only the changed nets. It ran once, as eco-2 below, on
+  signoff-2's routed database, since release-1's had been removed. The
+  stage is not yet in the path to GDS.
 * At the cause, scan links that cross from one lane to another should
   leave through a buffer of their own, or the chain order should not
   join flops that far apart.
@@ -311,3 +312,36 @@ it: **SIGNOFF PASS**, 28 passed, in 2,069 s, with the lock check not
 applicable there because the locked limits were not beside that clone.
 The release bars found nothing beyond the ordinary run's checks on a
 layout that passes them.
+
+Eco-2: the repair stage with slew repair
+----------------------------------------
+
+``make flow-eco`` at a1bf9fe ran in signoff-2's clone on its routed
+database, with the default twelve router threads, after the extraction
+stage that it needs (92 s). ``repair_design`` found 6 slew violations
+against the 5% margin and put in 6 buffers on 6 nets; hold repair found
+nothing to do. The router then routed the 12 changed nets with every
+other wire held::
+
+    eco: routed slow setup 10.2 ps hold 24.6 ps
+    eco: routed fast setup 406.5 ps hold 8.4 ps
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+    eco: round 1: 12 nets to route, 39397 of 89313 held nets drawn (955621 shapes), 37916 instances kept, 55976 removed, 56 s
+    eco: routed 12 nets in 1 rounds, 0 violations, 89315 held nets unchanged, 324 s
+    eco: pass 1 slow setup 10.2 ps hold 24.6 ps
+    eco: pass 1 fast setup 406.5 ps hold 8.4 ps
+    eco: 6 instances added, 0 resized, 0 moved, 0 removed in 1 passes
+
+The stage took 870 s with the extraction. Signoff-2's worst slew at SS,
+read on the routed database with its extracted parasitics, was 315.3 ps
+at ``lane[2].matcher/final_bank[3][15]``'s scan input, and 10 input pins
+lay above 304 ps, among them ``lane[6].integrator/prediction_x[5]``'s
+scan input at 304.2 ps, the pin that release-1 missed at 332.7 ps. Read
+the same way on the stage's result (``13_eco.odb`` with ``13_eco.spef``),
+no input pin lies above 304 ps, and the worst slew is 299.1 ps at
+``lane[2].matcher/working[123]``'s scan input, 20.9 ps under the limit.
+Setup and hold did not change. The sign-off command has not run on the
+result, and the final stage still reads the routed database from before
+the repair stage, so the fix is not yet in the path to GDS.
+

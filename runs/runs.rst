@@ -151,6 +151,16 @@ violations and of the sign-off deck's judged markers.
      - 0 router, 0 deck; 3 slew pins over
      - 254.88 x 127.44
      - `release-1 <release-1.rst>`_
+   * - eco-2
+     - a1bf9fe (signoff-2's database)
+     - repair stage with slew repair on the extracted wires, changed nets only
+     - +10.2
+     - 0
+     - +8.4
+     - 
+     - 0 router
+     - 254.88 x 127.44
+     - `eco-2 <release-1.rst>`_
    * - function-1
      - 21ba61a
      - sign-off design, bench, coverage, mutants

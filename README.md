@@ -90,9 +90,12 @@ Open:
   3 pins over 320 ps at SS on one 93 um link from lane 3 to lane 6, worst
   332.7 ps; the global route estimate gave that net 18.0 fF of wire and
   extraction 24.0 fF. Repair at global route keeps 20% under the limit by
-  the estimate, which is not enough for such nets. The repair stage now
-  also repairs slew on the extracted wires (fbcc3ec), but it has not run
-  with that change and is not yet in the path to GDS.
+  the estimate, which is not enough for such nets. The repair stage on
+  the routed design now also repairs slew on the extracted wires with a 5%
+  margin (fbcc3ec). On signoff-2's routed database (eco-2) it buffered 6
+  nets, routed 12 nets with every other wire held, and left no input pin
+  above 304 ps (worst 299.1 ps, from 315.3 ps), in 870 s. It is not yet in
+  the path to GDS, and the sign-off command has not run on its result.
 * Hence no `make signoff` has passed as one command, and release 1.0 is
   not made: `signoff run --release` has not run on a layout from `make
   release`. On signoff-2's database it gave SIGNOFF PASS at 6237687.
@@ -128,7 +131,7 @@ missing.
 | `make signoff` | the whole flow from a clean checkout to the routed database, netlist, parasitics and GDS of both revisions (`make revb` included), then `signoff run --record` on both configurations beside the own checks with their bad cases; it fails when one of them fails |
 | `make release` | `make signoff`, then `signoff run --release` on both configurations beside `make views` and `make views-revb`; it fails when one of them fails |
 | `make flow-gds` | the flow alone, synthesis to GDS, each stage restarting from the one whose inputs changed |
-| `make flow-eco` | the repair stage on the routed design, which routes only the changed nets (not part of the path to GDS) |
+| `make flow-eco` | the repair stage on the routed design: slew and capacitance on the extracted wires with a 5% margin, hold, and setup where it is missed, routing only the changed nets (not yet part of the path to GDS) |
 | `make revb` | revision B: the ECO on a copy of the base's final database, to GDS, in `build/revb/results/` (`6_final.odb`, `.gds`, `.v`, `_pg.v`, `.spef`), and the record of touched instances `eco/revb_touched.csv` |
 | `signoff run signoff/track_extrapolator_revb.toml` | revision B's sign-off, after `make revb` |
 | `make check-revb`, `check-revb-cases` | revision B's own checks (instance count, macros and pins against the base, its port budgets at SS and FF) and their bad cases |
