@@ -92,3 +92,12 @@ did a ``signoff run --release`` trial on signoff-2's database. The CI
 run and the trial were given a lower priority (nice 10) than the release
 run a few minutes after they started.
 
+ci-8
+----
+
+The same on a fresh clone of commit a1bf9fe, which records release-1 and
+adds the repair stage's slew repair: 21 min 25 s (1,285 s), ``6 passed, 0
+failed``. The repair stage of eco-2 ran beside it on twelve threads. Only
+run records, documents and the reasons in ``signoff/pending`` changed
+after it.
+
