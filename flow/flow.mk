@@ -183,8 +183,8 @@ $(FLOW_RESULTS)/12_detail_route.spef: $(FLOW_STAMPS)/extract.sum | $(FLOW_RESULT
 # with every other wire held as it is, on the router's thread count. Each
 # pass is extracted and timed, and a hold miss left after extraction gets
 # a buffer in front of its endpoint in the next pass. The stage also
-# writes the parasitics of its result. The final stage still reads the
-# routed database before it.
+# writes the parasitics of its result. The final stage reads its result,
+# so every design that reaches GDS has been through it.
 export ECO_HOLD_MARGIN ?= 5
 export ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 export ECO_PASSES      ?= 3
@@ -201,10 +201,10 @@ $(FLOW_RESULTS)/13_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_RESULTS)/12_detail_r
 	$(call flow_openroad,eco,$(FLOW_SCRIPTS)/eco.tcl,NUM_CORES=$(ROUTE_CORES))
 
 # Fill, final database, netlist, parasitics and GDS
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/detail_route.sum flow-force
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.sum flow-force
 	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC))
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_RESULTS)/12_detail_route.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_RESULTS)/13_eco.odb
 	@rm -f $@ $(FLOW_RESULTS)/6_final.gds
 	$(call flow_openroad,final,$(FLOW_SCRIPTS)/final.tcl)
 

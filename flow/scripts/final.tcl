@@ -1,7 +1,7 @@
 # Fill and final views
 
 source $::env(FLOW_SCRIPTS)/common.tcl
-load_stage final $::env(RESULTS_DIR)/12_detail_route.odb
+load_stage final $::env(RESULTS_DIR)/13_eco.odb
 
 # Fill the rows; each Vt needs fillers of its own implant beside it
 filler_placement $::env(FILL_CELLS)
