@@ -101,3 +101,14 @@ failed``. The repair stage of eco-2 ran beside it on twelve threads. Only
 run records, documents and the reasons in ``signoff/pending`` changed
 after it.
 
+
+ci-9
+----
+
+The same on a fresh clone of commit 45713ef, which puts the repair stage
+into the path to GDS and empties ``signoff/pending``: 25 min 46 s
+(1,546 s), ``6 passed, 0 failed``. The release run's synthesis and
+placement (release-2, eight threads) and a sign-off run on another clone
+(signoff-3) ran beside it. The pre-landing run
+on effc286, which added only the ci-8 record, had taken 23 min 56 s with
+``6 passed, 0 failed``.

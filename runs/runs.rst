@@ -251,6 +251,16 @@ violations and of the sign-off deck's judged markers.
      - not routed
      - 
      - `ci-8 <ci-1.rst>`_
+   * - ci-9
+     - 45713ef
+     - as ci-5
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - `ci-9 <ci-1.rst>`_
 
 Place-1 to place-3 ran the flow scripts before they were committed, with a
 working copy of the constraints that gave the reset pins their input delays.
