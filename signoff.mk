@@ -19,7 +19,7 @@ define signoff_step
 endef
 
 .PHONY: signoff signoff-layout signoff-command signoff-own signoff-summary \
-  release release-base release-revb release-views
+  release release-bars release-base release-revb release-views
 signoff: signoff-layout
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_RESULTS)
@@ -56,11 +56,18 @@ signoff-summary:
 	  cat $(SIGNOFF_RESULTS); echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
 
 # The release run: make signoff, then the sign-off command's release bars
-# (nothing may be open) on both configurations, beside the hand-off views
-# of both revisions built from the same databases. Fails when one fails.
+# (nothing may be open) on both configurations, one after the other, beside
+# the hand-off views of both revisions built from the same databases. Fails
+# when one fails. The two release runs go one at a time: side by side with
+# each other and the views they needed more memory than the machine's
+# 47 GB, and the kernel's out-of-memory killer stopped one (release-2).
 release: signoff
-	@$(MAKE) --no-print-directory -j3 release-base release-revb release-views
+	@$(MAKE) --no-print-directory -j2 release-bars release-views
 	@$(MAKE) --no-print-directory signoff-summary
+
+release-bars:
+	$(call signoff_step,release,signoff run $(CI_CONFIG) --release)
+	$(call signoff_step,release_revb,signoff run $(REVB_CONFIG) --release)
 
 release-base:
 	$(call signoff_step,release,signoff run $(CI_CONFIG) --release)
