@@ -11,18 +11,17 @@ functions and registers are specified in *Interface of the sector track
 extrapolator*, and the layout in *Design plan of the sector track
 extrapolator*.
 
-Every figure below names the run that measured it. Signoff-2 built the
-base layout with one ``make signoff`` from a clean checkout, and the
-sign-off command gave SIGNOFF PASS on it; revb-1 applied revision B to
-that layout as an ECO and passed as well. Release-1, the first ``make
-release`` at commit 6237687, built both revisions again from the same flow
-files, and the sign-off command gave SIGNOFF FAIL on both: three pins on
-one long scan link exceed the 320 ps slew limit at SS (332.7 ps at
-worst), while every other check passed. **Neither revision from release-1
-is signed off, and release 1.0 is not made.** Views built from release-1
-carry that slew miss. Revision B awaits the link hub owner's approval.
-Release-1's figures differ from signoff-2's by a few ps
-(``runs/release-1.rst``).
+Every figure below names the run that measured it. Release-2, one ``make
+release`` from a clean checkout at commit 45713ef, built both revisions
+and their views, and the sign-off command gave SIGNOFF PASS on both; that
+commit is release 1.0. Its base layout is signoff-2's, the run that first
+passed, with six buffers that the repair stage put on long scan links to
+meet the slew limit, so signoff-2's figures below hold for it: the clock
+arrivals, port skew, power and IR drop that the two runs measured are the
+same (``runs/release-2.rst``). Revision B's figures come from revb-1 on
+signoff-2's layout; release-2 measured the port slack of revision B
+within 0.4 ps of them (+216.3 ps at the stub inputs and +184.8 ps at the
+candidate outputs at SS). Revision B awaits the link hub owner's approval.
 
 Hand-off views
 --------------

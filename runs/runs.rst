@@ -161,6 +161,26 @@ violations and of the sign-off deck's judged markers.
      - 0 router
      - 254.88 x 127.44
      - `eco-2 <release-1.rst>`_
+   * - signoff-3
+     - 45713ef (signoff-2's database through eco-2)
+     - final stage on the repair stage's result, full sign-off of the base
+     - +10.2
+     - 0
+     - +6.8
+     - 
+     - 0 router, 0 deck
+     - 254.88 x 127.44
+     - `signoff-3 <release-2.rst>`_
+   * - release-2
+     - 45713ef
+     - make release from a clean checkout: both revisions to GDS through the repair stage, full sign-off of both, own checks, release bars, views; revision B's release bars stopped by the out-of-memory killer and run again alone with make release-revb
+     - +10.2
+     - 0
+     - +6.8
+     - 0
+     - 0 router, 0 deck
+     - 254.88 x 127.44
+     - `release-2 <release-2.rst>`_
    * - function-1
      - 21ba61a
      - sign-off design, bench, coverage, mutants
@@ -275,4 +295,5 @@ Signoff-2 is the deciding run of the base design, and it rewrote
 ``runs/signoff.csv``. Revb-1 added revision B's rows to that file.
 Release-1 rewrote both configurations' rows; it missed the slew limit on
 three pins, so the file holds the figures of a run that was not signed
-off.
+off. Release-2 rewrote both configurations' rows again, from a run that
+the sign-off command passed.
