@@ -399,12 +399,13 @@ release runs one after the other, beside the views.
 
 ``make release-revb`` then ran revision B's release bars in the same
 clone, on the same build and at the same commit, from 09:29:38, with
-nothing else running, and gave SIGNOFF PASS in 2,087 s::
+nothing else running, and gave SIGNOFF PASS in 2,087 s (an excerpt of
+its lines)::
 
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  frozen       6 of 6 items passed, 783 s
     PASS  electrical   13 of 13 items passed, 467 s
     PASS  slack        42 of 42 items passed, 499 s
+    PASS  frozen       6 of 6 items passed, 783 s
     PASS  drc          3 of 3 items passed, 1598 s
     PASS  routing      5 of 5 items passed, 2058 s
     PASS  record       19 of 19 items passed, 0 s
