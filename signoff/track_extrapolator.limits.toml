@@ -61,6 +61,10 @@ load_ff = 5
 [power]
 macro_mw.fakeram7_256x32 = 1.2
 macro_mw.fakeram_256x64 = 1.2
+# Power at full load: the workload run's traffic alone, from the bench's
+# figure for the first crossing's start to that for the last one's drain
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 [routing]
 top_layer = "M7"
@@ -81,3 +85,8 @@ max = 25
 figure = "die_area_um2"
 min = 34721
 max = 34722
+
+# Power at full load, over the workload's traffic, with 1.2 mW for each macro
+[[goal]]
+figure = "power_mw"
+max = 68
