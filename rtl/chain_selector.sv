@@ -5,6 +5,7 @@ module chain_selector #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     test_enable,
 
   // final records by chain index, steady from the rank start until the frame is out
   input  logic                     rank_start,
@@ -218,12 +219,13 @@ module chain_selector #(
   logic [63:0] table_data;
 
   sram_256x64 pt_table (
-    .clk        (clk),
-    .enable     (pt_select || present_now),
-    .write      (pt_select && pt_write),
-    .address    (pt_select ? pt_address : read_address),
-    .write_data (pt_write_data),
-    .read_data  (table_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (pt_select || present_now),
+    .write       (pt_select && pt_write),
+    .address     (pt_select ? pt_address : read_address),
+    .write_data  (pt_write_data),
+    .read_data   (table_data)
   );
 
   assign pt_read_data = table_data;

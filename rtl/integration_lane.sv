@@ -127,12 +127,13 @@ module integration_lane (
   assign memory_address = field_select ? field_address : next_address;
 
   sram_256x32 field_map (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
-    .write_data (field_write_data),
-    .read_data  (memory_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (memory_enable),
+    .write       (memory_write),
+    .address     (memory_address),
+    .write_data  (field_write_data),
+    .read_data   (memory_read_data)
   );
 
   assign field_read_data = memory_read_data;

@@ -2,6 +2,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,8 +10,18 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic memory_clock;
+
+  // Clock the macro only for an access
+  clock_gate gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clock)
+  );
+
   fakeram_256x64 memory (
-    .clk     (clk),
+    .clk     (memory_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

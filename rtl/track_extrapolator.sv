@@ -262,6 +262,7 @@ module track_extrapolator #(
   ) selector (
     .clk           (clk_core),
     .reset         (core_reset),
+    .test_enable   (scan_enable),
     .rank_start    (rank_start),
     .records       (chain_record),
     .cand_valid    (cand_valid),

@@ -83,14 +83,22 @@ module window_matcher (
 
   chain_record_t [3:0] working;
 
-  // Write the window table from the ring
+  // Write the window table from the ring, clocked only on a write
   logic [7:0] window_table [WINDOW_ENTRIES];
   logic [5:0] table_address;
   logic [7:0] table_word;
+  logic       table_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate table_gate (
+    .clk         (clk),
+    .enable      (window_write),
+    .test_enable (test_enable),
+    .gated_clk   (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
     for (int e = 0; e < WINDOW_ENTRIES; e++) begin
-      if (window_write && window_address == 6'(e))
+      if (window_address == 6'(e))
         window_table[e] <= window_write_data;
     end
   end
@@ -115,7 +123,6 @@ module window_matcher (
   // Look up the half-width for the slot now in U
   logic [3:0] lookup_bin;
 
-  assign lookup_bin = working[lookup_slot].curvature_bin;
   assign table_address = {lookup_station, lookup_bin};
 
   always_comb begin
@@ -194,6 +201,14 @@ module window_matcher (
     init_record.eta = seed_eta;
     init_record.curvature_bin = seed_bend[5:2];
   end
+
+  // Take the curvature bin of the scheduled slot with the schedule, which
+  // keeps the record select out of the lookup cycle. The bin is the one
+  // the record holds in the lookup cycle, because a record starts only for
+  // the slot now in U, never for the next one, and a match leaves the bin
+  // as it is.
+  always_ff @(posedge clk)
+    lookup_bin <= working[match_slot].curvature_bin;
 
   // Register the half-width for the slot now in U
   logic       distance_enable;
@@ -280,7 +295,17 @@ module window_matcher (
       closest_enable <= distance_enable;
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the stage only for a lookup, since update takes it only then
+  logic closest_clock;
+
+  clock_gate closest_gate (
+    .clk         (clk),
+    .enable      (distance_enable),
+    .test_enable (test_enable),
+    .gated_clk   (closest_clock)
+  );
+
+  always_ff @(posedge closest_clock) begin
     closest_slot <= distance_slot;
     closest_station <= distance_station;
     closest_in_window <= in_window;
@@ -433,7 +458,20 @@ module window_matcher (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the working records only when a slot starts or takes a match
+  logic working_write;
+  logic working_clock;
+
+  assign working_write = init_enable | (update_enable & update_found);
+
+  clock_gate working_gate (
+    .clk         (clk),
+    .enable      (working_write),
+    .test_enable (test_enable),
+    .gated_clk   (working_clock)
+  );
+
+  always_ff @(posedge working_clock) begin
     for (int s = 0; s < 4; s++) begin
       if (init_enable && init_slot == 2'(s))
         working[s] <= init_record;
@@ -442,12 +480,24 @@ module window_matcher (
     end
   end
 
-  // Keep the final records, indexed by {parity, position}, which is the slot
+  // Keep the final records, indexed by {parity, position}, which is the
+  // slot. The bank is clocked only when a slot leaves its last station.
   chain_record_t final_bank [4];
+  logic          final_write;
+  logic          final_clock;
 
-  always_ff @(posedge clk) begin
+  assign final_write = update_enable & (update_station == LAST_STATION);
+
+  clock_gate final_gate (
+    .clk         (clk),
+    .enable      (final_write),
+    .test_enable (test_enable),
+    .gated_clk   (final_clock)
+  );
+
+  always_ff @(posedge final_clock) begin
     for (int s = 0; s < 4; s++) begin
-      if (update_enable && update_station == LAST_STATION && update_slot == 2'(s))
+      if (update_slot == 2'(s))
         final_bank[s] <= completed[s];
     end
   end
