@@ -338,6 +338,17 @@ occupant's station 4 match is in m3 until 3 cycles after the load. A station
 writes the completed record into one of four final records, indexed by
 parity and position (A or B), for every slot of the crossing, empty or not.
 
+Four banks of each matcher hold their value on most cycles, so each is
+clocked through a clock gate of its own. The window table (384 flops) is
+clocked only on a ring write, the working records (200) when a slot starts
+or takes a match, the final records (200) when a slot leaves its station 4
+match, and the m1 result registers (126) only when a lookup is in flight,
+since m2 and m3 read them only then. The curvature bin of the slot in U is
+registered with the schedule in u-1, from the slot's record, so the select
+among the four records is out of the lookup cycle. The bin read in u-1 is
+the one that the record holds in u, because a record starts only for the
+slot now in U, never for the next one, and a match leaves the bin as it is.
+
 Selector and constant-latency frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -682,18 +693,24 @@ Clocking
 --------
 
 ``clk_core`` enters at the middle of the west edge. One tree serves every
-register, the 15 clock gates of the stub store and the eight SRAM clock
-pins. The tree is built from BUFx12 buffers with sink clusters of at most
+register, the 15 clock gates of the stub store, the 28 of the matchers and
+the eight clock gates of the SRAMs. Each SRAM wrapper gates the macro's
+clock with its chip enable, so an idle macro is not clocked, and the
+macro's chip enable stays connected as before. Every gate takes
+``scan_enable`` as its test enable. The tree is built from BUFx12 buffers with sink clusters of at most
 20 flops within 50 um, and its wires are estimated on M5, whose resistance
 is well below the platform's default clock wire. The root nets carry the
 tree builder's non-default rule of double spacing.
 
-The SRAM clock pins are disconnected before tree synthesis and then hung on
-the nearest leaf of the register tree that no clock gate drives, so that
-each SRAM is clocked with the flops around it. This avoids the separate
-macro tree, which would clock the SRAMs well before their lanes and fill
-the channels with hold buffers. Each SRAM's leaf driver lies 2 to 11 um
-from its clock pin.
+The SRAM clock gates are disconnected before tree synthesis. Each is then
+hung on the input net of the leaf buffer of the register tree nearest to
+its macro, among the leaves that no clock gate drives, and sized to
+ICGx4 for the macro's clock pin of 25 fF. The gate so takes the place of
+a leaf buffer, and each SRAM is clocked with the flops around it. This
+avoids the separate macro tree, which would clock the SRAMs well before
+their lanes and fill the channels with hold buffers. An ICGx1 hung on the
+leaf itself clocked the macros about 150 ps after their flops, because it
+drove the 25 fF pin with a slew of 309 ps at SS.
 
 After the tree the constraints are read again with the tree built, so the
 port budgets count from the mean clock arrival at the registers, and

@@ -8,16 +8,28 @@ check_macros
 set block [ord::get_db_block]
 
 # Detach the SRAM clock pins, because the tree builder would give the
-# macros a tree of their own, clocked well ahead of their registers
+# macros a tree of their own, clocked well ahead of their registers. An
+# SRAM behind its own clock gate stays on the gate, and the gate's clock
+# pin is detached instead, so that the gate hangs on a register leaf.
 set macro_pins {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set iterm [$inst findITerm clk]
-    lappend macro_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+  if { ![[$inst getMaster] isBlock] } {
+    continue
   }
+  set iterm [$inst findITerm clk]
+  set gate ""
+  foreach pin [[$iterm getNet] getITerms] {
+    if { [$pin isOutputSignal] && [regexp {^ICG} [[[$pin getInst] getMaster] getName]] } {
+      set gate [$pin getInst]
+    }
+  }
+  if { $gate != "" } {
+    set iterm [$gate findITerm CLK]
+  }
+  lappend macro_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
 }
-puts "cts: detached [llength $macro_pins] SRAM clock pins"
+puts "cts: detached [llength $macro_pins] SRAM clock pins or SRAM clock gates"
 
 # Build both trees
 repair_clock_inverters
@@ -75,9 +87,22 @@ foreach entry $macro_pins {
   if { $best == "" } {
     stage_error "no leaf of $root_name for [[$iterm getInst] getName]"
   }
+
+  # Put an SRAM's gate in the place of the leaf buffer, on that buffer's
+  # input net, and size it for the macro's 25 fF clock pin, so that the
+  # macro is clocked with the leaf's flops and not a gate delay later
+  set inst [$iterm getInst]
+  if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+    foreach driver [$best getITerms] {
+      if { [$driver isOutputSignal] } {
+        set best [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+  }
   $iterm connect $best
-  puts [format "cts: %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "cts: %s/%s (%s) on %s, %.1f um from the leaf driver" [$inst getName] [[$iterm getMTerm] getName] \
+    [[$inst getMaster] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # The scan flops that a net reaches, through buffers
