@@ -30,9 +30,11 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
 repair_hold
 report_slack "after repair"
 
-# Legalize
+# Legalize without mirroring. optimize_mirroring takes nets of equal
+# length in memory-address order, so its result changed from run to run,
+# and the legalization in global routing sets every cell back to its row
+# orientation in any case.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 check_supplies
