@@ -38,8 +38,9 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -balance_levels -apply_ndr root_only -repair_clock_nets
 
-# Collect the leaf nets that the port reaches through tree buffers only,
-# which leaves out every branch behind a clock gate
+# Collect the leaf nets that the port reaches through tree buffers only
+# and that clock flops, which leaves out every branch behind a clock gate
+# and the nets that feed the gates
 proc ungated_leaves { net } {
   set leaves {}
   set sinks 0
@@ -54,7 +55,7 @@ proc ungated_leaves { net } {
       if { $output != "NULL" && [$output getNet] != "NULL" } {
         set leaves [concat $leaves [ungated_leaves [$output getNet]]]
       }
-    } else {
+    } elseif { [$master isSequential] && ![regexp {^ICG} [$master getName]] } {
       incr sinks
     }
   }
