@@ -52,7 +52,10 @@ SCAN_STITCH_SETTINGS = SCAN_STRIPE_FLOPS SCAN_OUT_BUFFER
 export SLEW_MARGIN         ?= 20
 export CAP_MARGIN          ?= 20
 export TIE_SEPARATION      ?= 5
-export SETUP_SLACK_MARGIN  ?= 0
+# Setup is repaired to 25 ps of slack. The clock gates of the matchers put
+# their banks 10 to 20 ps behind the ungated leaves, and release 1.0 lost
+# 14 ps between the tree repair and sign-off.
+export SETUP_SLACK_MARGIN  ?= 25
 export SETUP_REPAIR_TNS    ?= 100
 export SETUP_REPAIR_PASSES ?= 5
 REPAIR_SETTINGS = SLEW_MARGIN CAP_MARGIN TIE_SEPARATION SETUP_SLACK_MARGIN \
