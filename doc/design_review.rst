@@ -8,7 +8,8 @@ power plans, and the design's own hazards. Every fault below was shown
 with a failing case and has been fixed in *Design plan of the sector track
 extrapolator* or in *Interface of the sector track extrapolator*. Rows R1
 to R9 come from the review of the architecture, rows S1 to S4 from a
-second review of the plan. A bench run is named by its ``+test=`` value.
+second review of the plan, and rows P1 and P2 from the review of release
+1.0. A bench run is named by its ``+test=`` value.
 The status gives the run that now covers each row, or says what is still
 open. All twelve bench runs pass at ``LANES`` = 7.
 
@@ -159,6 +160,28 @@ open. All twelve bench runs pass at ``LANES`` = 7.
        extrapolator*, "Crossings").
      - ``framing``
      - covered: run ``framing`` passes
+   * - P1
+     - The workload power of 57.3 mW counted the whole run of 66,440 ns,
+       of which the traffic takes 4,053 ns. The rest is the ring loading
+       the configuration with the core idle. Over the traffic the same
+       layout draws 75.6 mW, so twelve copies would be budgeted 220 mW
+       low.
+     - high
+     - Power is counted from the bench's ``traffic_start_ns`` to
+       ``traffic_end_ns``, with a goal of 68 mW. The banks that hold
+       their value and the SRAMs are clocked through clock gates.
+     - sign-off power over the traffic (power-1 before the gates), and
+       the whole run beside it from the whole-run configuration
+     - open until a sign-off run meets 68 mW
+   * - P2
+     - Three clean runs of the same files gave two layouts, with setup at
+       SS of +8.4 or +10.2 ps and 3 or 6 buffers in the repair stage.
+     - medium
+     - ``optimize_mirroring`` ordered nets of equal length by memory
+       address. The flow no longer runs it.
+     - repeat-1: the tree repair and global routing run twice each from
+       one input give byte-identical databases
+     - open until two clean runs give the same final layout
 
 The review also worked these through and found them sound: the slot
 schedule over random marker spacings of 25 cycles or more, the three stub
