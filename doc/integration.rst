@@ -403,18 +403,23 @@ reset pins are timed to reach their synchronizers within one core period.
 Power and IR drop
 -----------------
 
-Signoff-2 measured 57.3 mW per copy in the ``func`` mode at TT, with the
-activity of the sustained workload (a crossing every 25 cycles). The
-eight SRAM macros take 32.2 mW of it, which rests on their typical-only
-views and the 1.2 mW per macro that the analysis adds, so the figure is an
-estimate. Twelve copies draw about 687 mW, or 82 mA per copy at 0.7 V.
+Budget the chip for the block's power at full load. Power-1 measured
+release 1.0's layout over the sustained workload's traffic alone, a
+crossing every 25 cycles for 4,053 ns, in the ``func`` mode at TT: 75.6 mW
+per copy. Twelve copies draw about 907 mW, or 108 mA per copy at 0.7 V.
+The eight SRAM macros take 32.4 mW of it, which rests on their
+typical-only views and the 1.2 mW per macro that the analysis adds, so the
+figure is an estimate. Over the whole workload run, most of which is the
+ring loading the configuration while the core is idle, the same layout
+draws 57.3 mW. That is the figure that signoff-2 and release-2 gave, and
+it is not a full-load figure.
 
 The static drop limit is 3% of the supply on each rail, and it covers the
 chip's grid and the block's together, since their drops add. The block's
-share is what signoff-2 measured with every M9 pin fed, and the chip's
-grid must keep its own drop at the block's M9 pins within the rest. The
-worst drop on both rails lies at the field map SRAM of lane 6, near the
-south-east corner.
+share is what power-1 measured at full load with every M9 pin fed, and the
+chip's grid must keep its own drop at the block's M9 pins within the rest.
+The worst drop on both rails lies at the field map SRAM of lane 6, near
+the south-east corner.
 
 .. list-table::
    :header-rows: 1
@@ -427,13 +432,13 @@ south-east corner.
      - 3% (21 mV)
      - 3% (21 mV)
      -
-   * - the block, from its M9 pins to the cells
-     - 0.91% (6.4 mV)
-     - 0.81% (5.7 mV)
-     - signoff-2
+   * - the block, from its M9 pins to the cells, at full load
+     - 0.95% (6.7 mV)
+     - 0.84% (5.9 mV)
+     - power-1
    * - left to the chip, up to the block's M9 pins
-     - 2.09% (14.6 mV)
-     - 2.19% (15.3 mV)
+     - 2.05% (14.3 mV)
+     - 2.16% (15.1 mV)
      -
 
 Ring master
@@ -537,8 +542,8 @@ the stub inputs and 249.2 ps at the candidate outputs at SS (signoff-2).
    * - port registers from the mean clock arrival
      - 19.6 ps at most
      - revb-1
-   * - power in ``func`` at TT
-     - 57.3 mW
+   * - power in ``func`` at TT, over the whole workload run
+     - 57.3 mW (75.6 mW at full load, power-1 on the base layout)
      - revb-1
    * - static drop from the M9 pins, ``VDD`` and ``VSS``
      - 0.91% (6.4 mV), 0.81% (5.7 mV)
