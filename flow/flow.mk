@@ -24,6 +24,9 @@ FLOW_SOURCES = $(or $(VERILOG_FILES),$(addprefix $(FLOW_ROOT)/,$(shell python3 -
 
 # Floorplan
 export CORE_UTILIZATION  ?= 48
+# The outline froze at RTL freeze with the core sized for 48%: die 263.52 x
+# 131.76 um, core 254.88 x 127.44 um. Later RTL changes keep it.
+export CORE_HEIGHT       ?= 127.44
 export NORTH_PIN_TRACKS  ?= 8
 export NORTH_BUS_GAP     ?= 9.6
 export WEST_PIN_TRACKS   ?= 4
@@ -31,7 +34,7 @@ export MACRO_HALO        ?= 1.08
 export MACRO_PIN_CHANNEL ?= 5.4
 export PT_TABLE_GAP      ?= 2.0
 export NORTH_STRIP_DEPTH ?= 5.4
-FLOORPLAN_SETTINGS = CORE_UTILIZATION NORTH_PIN_TRACKS NORTH_BUS_GAP WEST_PIN_TRACKS \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_HEIGHT NORTH_PIN_TRACKS NORTH_BUS_GAP WEST_PIN_TRACKS \
   MACRO_HALO MACRO_PIN_CHANNEL PT_TABLE_GAP NORTH_STRIP_DEPTH
 
 # Taps and power grid

@@ -43,13 +43,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Size the core for the target utilization at 2:1. The height steps by
+# Take the core at 2:1 with the height that the outline froze at RTL
+# freeze, when it was sized for the target utilization. The height steps by
 # 2.16 um, eight rows and a whole number of M4 tracks, so that a macro flush
 # with either core edge keeps its pins on track.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set step 2.16
-set core_height [expr {$step * round(sqrt($core_area / 2.0) / $step)}]
+set core_height $::env(CORE_HEIGHT)
+if { abs($core_height / $step - round($core_height / $step)) > 1e-6 } {
+  stage_error "core height $core_height um is not a multiple of $step um"
+}
 set core_width [expr {2.0 * $core_height}]
 set core_left [expr {2.0 * $step}]
 set core_bottom $step
