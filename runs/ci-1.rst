@@ -112,3 +112,22 @@ placement (release-2, eight threads) and a sign-off run on another clone
 (signoff-3) ran beside it. The pre-landing run
 on effc286, which added only the ci-8 record, had taken 23 min 56 s with
 ``6 passed, 0 failed``.
+
+ci-10
+-----
+
+The same on a fresh clone of commit f801dba, the first with the clock
+gates of release 1.1: 23 min 42 s (1,422 s), ``5 passed, 1 failed``. The
+floorplan check failed with ``utilization at floorplan 49.02%, target
+48% +- 1.0``. The floorplan sized the core from the synthesized area, and
+the gated RTL has 174 um2 less of it, so the die had shrunk to 259.20 x
+129.60 um and the utilization had risen. The outline frozen at RTL freeze
+was lost without any other check of the CI run noticing it. Commit c854677
+makes the floorplan take the frozen core height.
+
+ci-11
+-----
+
+The same on a fresh clone of commit c854677: 18 min 1 s (1,081 s), ``6
+passed, 0 failed``. The flow's synthesis and placement (gate-1, eight
+threads) ran beside it.

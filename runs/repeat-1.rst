@@ -94,6 +94,17 @@ that result gave byte-identical databases, guides and logs.
      - +6.5 / 15.0 ps
      - +5.5 / 15.0 ps
 
+The fixed flow was then repeated on the gated RTL of release 1.1, in a
+run at adb9c8f whose die was later found shrunk (ci-10). From one copy of
+that run's ``9_cts.odb``, the tree repair and global routing, run again
+in a results folder of a different path length, gave databases, DEF,
+global-route guides and stage logs byte for byte equal to the run's own
+(``10_cts_repair.odb`` of 53,678,160 bytes and ``11_global_route.odb`` of
+101,518,769 bytes). Only the paths, run times and the router's reported
+heap use differed in the logs. Both runs repaired the tree with 1,092
+slew buffers on 351 nets, 5 setup buffers and 2,408 hold buffers, and
+reached +27.1 ps of setup at SS after global routing.
+
 Not run here: detailed routing, the repair stage and the final stage
 after the fix, and thread counts other than eight. Detailed routing runs
 on twelve threads. Whether it repeats is judged from the final layouts of
