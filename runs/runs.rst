@@ -181,6 +181,26 @@ violations and of the sign-off deck's judged markers.
      - 0 router, 0 deck
      - 254.88 x 127.44
      - `release-2 <release-2.rst>`_
+   * - power-1
+     - 45713ef (release-2's layout)
+     - sign-off power and IR drop over the workload's traffic, and power over the whole run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 254.88 x 127.44
+     - `power-1 <power-1.rst>`_
+   * - repeat-1
+     - 45713ef, then 94b4de0
+     - the tree repair and global routing run again from release-1's and release-2's databases, before and after the fix
+     - +5.5 after global routing, with the fix
+     - 
+     - 
+     - 
+     - not routed
+     - 254.88 x 127.44
+     - `repeat-1 <repeat-1.rst>`_
    * - function-1
      - 21ba61a
      - sign-off design, bench, coverage, mutants
@@ -281,6 +301,26 @@ violations and of the sign-off deck's judged markers.
      - not routed
      - 
      - `ci-9 <ci-1.rst>`_
+   * - ci-10
+     - f801dba
+     - as ci-5; the floorplan check failed on the die that the gated RTL had shrunk
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 250.56 x 125.28
+     - `ci-10 <ci-1.rst>`_
+   * - ci-11
+     - c854677
+     - as ci-5
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - `ci-11 <ci-1.rst>`_
 
 Place-1 to place-3 ran the flow scripts before they were committed, with a
 working copy of the constraints that gave the reset pins their input delays.
