@@ -479,16 +479,18 @@ Outline
 ~~~~~~~
 
 The core is a 2:1 rectangle with the long edge north, sized for a starting
-utilization of 48%. The floorplan script counts the synthesized cells with
-a scan flop in place of every flop, adds the macros and rounds the core
-height to a multiple of 2.16 um (eight rows, and a whole number of M4
-tracks so that a macro flush with either core edge keeps its pins on
-track). The core sits 4.32 um inside the die on the west and east and
-2.16 um on the south and north.
+utilization of 48%. For that sizing the synthesized cells were counted
+with a scan flop in place of every flop, the macros were added and the
+core height was rounded to a multiple of 2.16 um (eight rows, and a whole
+number of M4 tracks so that a macro flush with either core edge keeps its
+pins on track). The core sits 4.32 um inside the die on the west and east
+and 2.16 um on the south and north.
 
 The RTL was frozen at commit 7a8a788, and with it the outline: a die of
 263.52 x 131.76 um around a core of 254.88 x 127.44 um (32,481.9 um2).
-Later RTL changes must fit this outline.
+Later RTL changes must fit this outline, so the floorplan script takes
+the frozen core height (``CORE_HEIGHT``) and reports the utilization that
+results, 46.95% with the clock gates of release 1.1.
 
 .. list-table::
    :header-rows: 1

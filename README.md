@@ -16,34 +16,43 @@ margins). `doc/design_review.rst` holds the review findings and the test or
 run that covers each. `doc/integration.rst` has the notes for chip
 integration.
 
-**Status. Signed off, release 1.0.** The release run (release-2), one
-`make release` from a clean checkout at commit 45713ef with an empty build
-folder, built both revisions to GDS through the repair stage, and the
-sign-off command gave SIGNOFF PASS on both: `track_extrapolator` with 28
-checks passed and `track_extrapolator_revb` with 29, the lock and
-revision B's `[frozen]` table included. Every own check passed. In its
-release step the release bars (`signoff run --release`) gave SIGNOFF PASS
-on the base, and the hand-off views of both revisions were built and
-passed their check; revision B's release run was stopped by the kernel's
-out-of-memory killer, because it ran beside the base's and the views, so
-`make release` exited with one step failed. `make release-revb`, run
-alone in the same clone on the same build, then gave SIGNOFF PASS (30
-passed).
-**Release 1.0 is commit 45713ef**, the commit that the release run built.
-The commits after it add that run's records and documents, and make the
-release step run its two release runs one after the other (a5afd03); no
-file of the design, the flow, the constraints, the own checks or the
-sign-off configurations changed. Revision B awaits the link hub owner's
-approval.
+**Status. Release 1.0 is signed off (commit 45713ef). Release 1.1 is in
+progress and not signed off.** Release 1.0 draws 75.6 mW at full load
+(power-1), over the 68 mW that the specification now sets for the
+workload's traffic, so `signoff/pending` lists the power goal. Release 1.1
+clocks the matchers' banks that hold their value and every SRAM through
+clock gates. Its flow repeats through global routing, since it no
+longer runs `optimize_mirroring`, whose result depended on memory
+addresses (repeat-1); that detailed routing and the later stages repeat
+is not yet shown. At commit c854677, gate-1 has built release 1.1's base layout
+through global routing, with setup at SS at +25.0 ps and hold at FF at
++14.8 ps as estimated there; its detailed routing was still running when
+this commit was made, so the power of release 1.1's layout is not yet
+measured.
 
-**RTL freeze.** The RTL was frozen at commit 7a8a788, and with it the
-outline: die 263.52 x 131.76 um, core 254.88 x 127.44 um.
+**Release 1.0 is commit 45713ef**, the commit that release-2 built: one
+`make release` from a clean checkout with an empty build folder, which
+gave SIGNOFF PASS on both revisions (28 and 29 checks passed), passed every
+own check, built and checked both revisions' views, and passed the release
+bars on the base. Revision B's release bars, stopped there by lack of
+memory, passed when `make release-revb` ran alone on the same build.
+Release 1.0's power was measured over the whole workload run (57.3 mW),
+most of which is the ring loading the configuration while the core is
+idle. Revision B awaits the link hub owner's approval.
+
+**RTL freeze.** The RTL of release 1.0 was frozen at commit 7a8a788, and
+with it the outline: die 263.52 x 131.76 um, core 254.88 x 127.44 um. The
+RTL of release 1.1 was frozen again at commit 73a5669, after the clock
+gates, with the same outline and function.
 
 ## Targets and results
 
-Figures come from release-2, one `make release` from a clean checkout at
-commit 45713ef. Runs are described in `runs/runs.rst`, release-2 in
-`runs/release-2.rst`.
+### Release 1.0
+
+These figures are release 1.0's. They come from release-2, one `make
+release` from a clean checkout at commit 45713ef, except the power at full
+load, which power-1 measured on release-2's layout. Runs are described in
+`runs/runs.rst`, release-2 in `runs/release-2.rst`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -61,7 +70,8 @@ commit 45713ef. Runs are described in `runs/runs.rst`, release-2 in
 | pins | buses north in the hub's order, the rest west | as specified | release-2, own check | 45713ef |
 | SLVT share | at most 35% of cells | 12.98% | release-2, own check | 45713ef |
 | signal layers | M1 to M7 | M2 to M7, 588.2 mm of wire | release-2 | 45713ef |
-| IR drop | 3% per rail, 1.2 mW per macro | 0.91% on VDD (6.4 mV), 0.81% on VSS; workload power 57.3 mW | release-2 | 45713ef |
+| power at full load, over the workload's traffic, 1.2 mW per macro included | at most 68 mW | 75.6 mW, not met (57.3 mW over the whole run) | power-1 | 45713ef |
+| IR drop | 3% per rail, 1.2 mW per macro | 0.95% on VDD (6.7 mV), 0.84% on VSS at full load | power-1 | 45713ef |
 | routing, DRC, LVS, antennas | clean | 0 router violations; 0 judged DRC markers (deck on 76 of 378 windows); LVS by trace clean; no antenna rules in the kit | release-2 | 45713ef |
 | electrical | Liberty and SDC limits, a buffer at each port | met: worst slew 299.1 ps at SS against 320 ps, after the repair stage's slew repair on the extracted wires; a buffer at each port | release-2 | 45713ef |
 | equivalence, bench on the final netlist, crossings | pass | pass | release-2 | 45713ef |
@@ -75,62 +85,94 @@ commit 45713ef. Runs are described in `runs/runs.rst`, release-2 in
 | revision B: its own budgets, 550 ps in, 500 ps out | met at sign-off | met: candidate outputs +184.8 ps at SS, stub inputs +216.3 ps at SS and +7.7 ps of hold at FF | release-2, own check | 45713ef |
 | revision B: sign-off | SIGNOFF PASS, clock tree, logic, outline and other pins frozen | SIGNOFF PASS: setup +10.2 ps at SS, hold +6.8 ps at FF; 0 frozen changes outside the candidate pins; equivalent to the synthesized netlist | release-2 | 45713ef |
 
+### Release 1.1 work
+
+These figures come from gate-1, the first run of release 1.1's files at
+commit c854677 (`runs/gate-1.rst`), which had built the base layout
+through global routing when this commit was made, and from ci-11's
+function checks on the same RTL. Nothing here is signed off.
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| core clock setup in func, SS | 1.0 ns, met with at least +8 ps | +25.0 ps after global routing's repair, estimated from the global routes; +29.9 ps after the tree repair | gate-1 | c854677 |
+| hold at FF | met | +14.8 ps after global routing's repair, estimated | gate-1 | c854677 |
+| power at full load, 1.2 mW per macro included | at most 68 mW | not yet measured: the sign-off command's power check needs routed wires | gate-1 | c854677 |
+| latency and throughput on the RTL | 68 cycles, 25 per crossing | 66 cycles for every crossing, 25 per crossing | function checks of ci-11 | c854677 |
+| coverage, mutants on the RTL | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.4% of branches; 100%, 95% in control | function checks of ci-11 | c854677 |
+| outline | die 263.52 x 131.76 um, frozen | as frozen, 46.95% at floorplan | gate-1 | c854677 |
+| clock gates | every new gate with its test enable on `scan_enable` | 51 gates: 15 in the stub store, 28 in the matchers, 8 at the SRAMs, each with `scan_enable` | gate-1 | c854677 |
+| scan flops | every flop but the synchronizers' | 12,703 in nine chains (12,693 in release 1.0) | gate-1, floorplan check of ci-11 | c854677 |
+
 ## Closed and open
 
-Closed: the specification and review table, the reference model, the RTL
-at full size (LANES 7, eight SRAM macros), the testbench with twelve runs,
-coverage and mutants, the constraints for `func` and `shift`, and the flow
-from synthesis to GDS: floorplan, power grid, scan chains with a buffer at
-each scan output, placement, clock trees with the chains ordered by clock
-leaf, routing, the repair stage on the routed design, fill and GDS.
-Revision B as an ECO on the base's routed database (`make revb`), within
-its 1,500-instance bound, with its own sign-off configuration and own
-checks. `make signoff` and `make release` run everything from a clean
-checkout. In release-2 `make signoff` passed: SIGNOFF PASS on both
-revisions and every own check. Its release step gave SIGNOFF PASS on the
-base's release bars and built and checked the views of both revisions;
-revision B's release bars, stopped there by lack of memory, passed
-when run again alone on the same build. The slew class that release-1
-missed (three pins up to 332.7 ps on a long scan link) is closed in the
-flow: the repair stage now repairs slew and capacitance on the extracted
-wires with a 5% margin and routes only the changed nets (6 buffers, 12
-nets, 958 s in release-2), and the final stage reads its result. The
-links themselves, which cross from one unit or lane to another, are still
-made (see below). `signoff/pending` was removed, since nothing is open at
-sign-off.
+Closed for release 1.0: the specification and review table, the reference
+model, the RTL at full size (LANES 7, eight SRAM macros), the testbench
+with twelve runs, coverage and mutants, the constraints for `func` and
+`shift`, the flow from synthesis to GDS (floorplan, power grid, scan
+chains with a buffer at each scan output, placement, clock trees with the
+chains ordered by clock leaf, routing, the repair stage on the routed
+design, fill and GDS), and revision B as an ECO on the base's routed
+database (`make revb`) with its own sign-off configuration and own checks.
+Release-2 signed off both revisions from a clean checkout.
 
-Open, and weaknesses that the runs show:
+Closed for release 1.1 so far:
 
+* Power is measured at full load, over the workload's traffic (power-1),
+  and over the whole run by a second configuration,
+  `signoff/track_extrapolator_whole_run.toml`, run with `--only power`.
+* The clock gates: the matchers' window tables, working records, final
+  records and m1 result registers, and every SRAM, each with `scan_enable`
+  as its test enable. The bench passes on the RTL at 66 cycles and 25 per
+  crossing, coverage is 100% of lines and 99.4% of branches, and the
+  mutant bars are met (100% and 95% in control); no mutant of a new enable
+  survived.
+* The cause of release 1.0's two layouts (`optimize_mirroring`), and the
+  flow without it: the tree repair and global routing, each run twice from
+  one input, gave byte-identical databases (repeat-1).
+* The outline stays at release 1.0's die although the gated RTL is smaller
+  (ci-10 caught the shrunk die).
+* The flow repairs setup to 25 ps of slack, so that the gated banks,
+  which the tree clocks 10 to 20 ps after the ungated leaves, leave margin:
+  +29.9 ps after the tree repair against +24.4 ps in release 1.0.
+
+Open:
+
+* Release 1.1 is not signed off. Gate-1's layout was still in detailed
+  routing at this commit: its power at full load, its sign-off in both
+  modes, revision B rebuilt on it (`make revb`, within 1,500 touched
+  instances) and the release run are still to come. `signoff/pending`
+  lists the power goal for both configurations with release 1.0's figure.
+* The final layouts of two clean runs have not been compared, so
+  detailed routing (twelve threads), the repair stage and the final stage
+  are not yet shown to repeat. Repeat-1 showed it through global routing.
+* The clock tree's own share (leaf buffers, dummy loads, cluster size)
+  has not been trimmed. The gated subtrees hold 781 of the tree's 1,056
+  buffers, and the tree holds 427 dummy loads, against 151 in
+  release 1.0.
+* Gate-1's detailed routing took longer than release 1.0's 97 minutes,
+  with 18,132 violations after its first iteration.
 * `make release` in its present form (a5afd03), with the two release
-  runs one after the other, has not run as one command. Release-2 ran the
-  earlier form, which ran them side by side and ran out of memory; the
-  release bars of revision B were then run alone by `make release-revb`.
-* The flow is not known to repeat from global routing on in every run.
-  Release-2 repeated signoff-2 exactly (the same final DEF, byte for
-  byte), but release-1, with the same flow files and thread counts, left
-  signoff-2's results at global routing. The cause was not found.
-* Setup at SS has +10.2 ps of margin, on `lane[0].matcher/completed[177]`
-  to `distance_window[6]`, a 17-cell path whose launching register is
-  clocked 47.7 ps after the capturing one.
+  runs one after the other, has not run as one command.
 * Scan links can cross from one lane to another, because the chains are
   ordered by clock leaf; the longest are the nets that the repair stage
   buffers. Buffering them at stitching, at their cause, was not tried.
 * Hold repair puts most of its buffers on scan paths, where chains join
   neighbouring flops with no delay between QN and SI.
-* Detailed routing takes 97 minutes of the flow's 2 h 54 min to GDS, most
-  of it on pin access on M2.
+* Detailed routing took 97 minutes of release 1.0's 2 h 54 min to GDS,
+  most of it on pin access on M2.
 
 Not run or not judged: the DRC deck ran on 76 of the die's 378 windows, and
 57,572 markers (release-2, base) in 17 rules that stock blocks also break
 were not judged. The kit has no antenna rules and no LVS deck, so LVS
 traced the GDS's metal to the cells' pins without extracting devices. The
 SRAMs have typical timing views only, so paths through them are estimates
-with a 10% derate. The kit's extraction rules hold one corner, so the
-views carry one SPEF for every corner. Three surviving mutants change no
-output, and `runs/function-1.rst` gives the argument for each. The cell
-count is 62% over the planned 50,000 even at the smallest legal lane
-count, because each window matcher is about twice its planned size
-(`runs/trial-synthesis.rst`).
+with a 10% derate, and so is their power. The kit's extraction rules hold
+one corner, so the views carry one SPEF for every corner. One mutant of
+release 1.1's RTL survives (`update_substep != LAST_SUBSTEP` stuck at 1 in
+`integration_lane`), the same that release 1.0 left, and
+`runs/function-1.rst` gives the argument. The cell count is 62% over the
+planned 50,000 even at the smallest legal lane count, because each window
+matcher is about twice its planned size (`runs/trial-synthesis.rst`).
 
 ## Tools
 
@@ -154,6 +196,8 @@ missing.
 | `signoff run signoff/track_extrapolator_revb.toml` | revision B's sign-off, after `make revb` |
 | `make check-revb`, `check-revb-cases` | revision B's own checks (instance count, macros and pins against the base, its port budgets at SS and FF) and their bad cases |
 | `make views`, `make views-revb` | the hand-off views of each revision in `build/views/REVISION/`, with their consistency check (`make check-views-cases` for its bad cases); `doc/integration.rst` describes them |
+| `signoff run signoff/track_extrapolator_whole_run.toml --only power --out DIR` | the power over the whole workload run, beside the base configuration's figure at full load |
+| `scripts/power_breakdown.py DIR/power/instances.tsv --macro-mw 1.2` | the power of a sign-off run by part, unit and register bank |
 | `make check-layout`, `check-clocks`, `check-revb-base`, `check-scan-shift`, `check-reset-four-state` | one own check on the final layout or netlist |
 | `make check-layout-cases`, `check-netlist-cases` | the own checks' bad cases, each of which must fail with its message |
 
