@@ -201,6 +201,16 @@ violations and of the sign-off deck's judged markers.
      - not routed
      - 254.88 x 127.44
      - `repeat-1 <repeat-1.rst>`_
+   * - gate-1
+     - c854677
+     - flow from the floorplan with release 1.1's clock gates; global routing reached, detailed routing still running at this record
+     - +25.0 (global route estimate)
+     - 0
+     - +14.8 (estimate)
+     - 
+     - not finished
+     - 254.88 x 127.44
+     - `gate-1 <gate-1.rst>`_
    * - function-1
      - 21ba61a
      - sign-off design, bench, coverage, mutants
