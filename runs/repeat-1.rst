@@ -2,8 +2,9 @@ Repeat-1
 ========
 
 Three clean runs of release 1.0's files gave two layouts: release-1 and a
-later clean run of commit 6b34b94 gave one, release-2 and signoff-2 the
-other. Repeat-1 finds where and why, from the databases that release-1
+later clean run of commit 6b34b94 on another machine of the same kind gave
+one, release-2 and signoff-2 the other. The figures of the run of 6b34b94
+below are those reported with it; it was not rerun here. Repeat-1 finds where and why, from the databases that release-1
 and release-2 left, and tests the fix by running stages again on the same
 input at the flow's eight threads.
 
