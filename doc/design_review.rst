@@ -170,9 +170,10 @@ open. All twelve bench runs pass at ``LANES`` = 7.
      - Power is counted from the bench's ``traffic_start_ns`` to
        ``traffic_end_ns``, with a goal of 68 mW. The banks that hold
        their value and the SRAMs are clocked through clock gates.
-     - sign-off power over the traffic (power-1 before the gates), and
-       the whole run beside it from the whole-run configuration
-     - open until a sign-off run meets 68 mW
+     - sign-off power over the traffic (power-1 before the gates, 75.6
+       mW), and the whole run beside it from the whole-run configuration
+     - open: gate-1 measured 59.0 mW on its routed database, and no
+       sign-off run of a final layout has judged the goal yet
    * - P2
      - Three clean runs of the same files gave two layouts, with setup at
        SS of +8.4 or +10.2 ps and 3 or 6 buffers in the repair stage.

@@ -8,19 +8,114 @@ setup repaired to 25 ps of slack and with the outline frozen at release
 build folder, whose synthesis had been built from the same files, and
 reran every stage from the floorplan on.
 
-When this record was committed, detailed routing was in its fourth
-iteration, so the run had not reached the repair stage, the final stage
-or GDS, and nothing was signed off or measured on the routed layout.
+Detailed routing ended with 0 violations after 2 h 25 min (8,681 s). The
+sign-off command's power check, run with a configuration of its own on
+the detailed-routed database (``12_detail_route.odb``), measured
+**59.0 mW at full load**, over the workload's traffic, against 75.6 mW for
+release 1.0 (power-1) and the goal of 68 mW. Over the whole workload run
+the same database draws 24.1 mW, against 57.3 mW. When this record was
+committed, the repair stage was running, so the final stage, GDS, the
+full sign-off and the own checks had not run.
 
 Power at full load
 ------------------
 
-Not measured yet. The sign-off command's power check extracts the routed
-wires, and on the global-routed database it stopped with ``extraction
-found no routed net``. The banks that the gates now hold (window tables,
-working, final and m1 result registers, 6,370 flops) and the eight SRAMs
-took 8.8 and 32.4 mW of release 1.0's 75.6 mW at full load (power-1), the SRAMs' 1.2 mW each
-included.
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0, power-1 (mW)
+     - gate-1, routed (mW)
+     - change (mW)
+   * - SRAMs, 1.2 mW each included
+     - 32.4
+     - 28.3
+     - -4.1
+   * - registers
+     - 17.3
+     - 9.9
+     - -7.5
+   * - combinational
+     - 17.4
+     - 16.7
+     - -0.7
+   * - clock tree
+     - 8.5
+     - 4.0
+     - -4.5
+   * - clock gates
+     - 0.0
+     - 0.1
+     - +0.1
+   * - total
+     - 75.6
+     - 59.0
+     - -16.7
+
+The 6,370 registers behind the new gates fell from 8.8 to 1.4 mW: the
+window tables from 3.4 mW to 0.01 mW, the final records from 1.7 to
+0.2 mW, the working records from 1.7 to 0.5 mW and the m1 result
+registers' quotients from 1.7 to 0.5 mW. The SRAM gates saved 4.1 mW:
+2.3 mW at the pT table (4.0 to 1.8 mW), which is read up to four times
+per crossing, and 1.8 mW over the seven field maps, which are read on
+nearly every cycle of the traffic. The clock tree's
+leaves behind the gates stop with their banks, which halved the tree's
+share. Leakage is 1.26 mW. The figure comes from the database before the
+repair stage, which adds a few buffers and no gate. Breakdown, as printed
+by ``scripts/power_breakdown.py``::
+
+  total 58.97 mW, of which leakage 1.26 mW
+
+  part                instances       mW
+  SRAMs                       8    28.32
+  combinational           79449    16.71
+  registers               12721     9.85
+  clock tree                702     3.97
+  clock gates                51     0.12
+
+  unit             part                   mW
+  integrators      SRAMs                 26.56
+  integrators      combinational          7.67
+  matchers         combinational          7.09
+  integrators      registers              5.10
+  top              clock tree             3.93
+  matchers         registers              2.22
+  selector         SRAMs                  1.76
+  store            registers              1.00
+  selector         registers              0.71
+  dispatch         registers              0.50
+  store            combinational          0.34
+  top              combinational          0.33
+  ring             registers              0.31
+  selector         combinational          0.17
+  dispatch         combinational          0.10
+
+  register bank                        registers       mW
+  integrators/multiply1_field                224     0.55
+  matchers/closest_quotient                  672     0.54
+  integrators/multiply2_row0                 217     0.53
+  integrators/multiply2_row1                 203     0.46
+  integrators/update_base                    154     0.35
+  integrators/multiply2_row2                 147     0.33
+  integrators/multiply1_base                 154     0.31
+  integrators/multiply2_base                 154     0.30
+  integrators/fetch_position                 126     0.29
+  integrators/update_bend                    112     0.29
+  store/beat_data                            192     0.28
+  integrators/fetch_bend                     112     0.27
+  integrators/prediction_x                   126     0.27
+  matchers/working                           700     0.26
+  integrators/multiply1_bend                  91     0.25
+  matchers/completed                         700     0.24
+  matchers/final_bank                       1400     0.18
+  store/bank.beat.beat_store                1656     0.18
+  selector/key                               140     0.17
+  store/station_phi_q                        132     0.17
+  store/broadcast_phi                        132     0.17
+  matchers/delay_slot                         56     0.15
+  matchers/distance_window                    56     0.11
+  selector/ahead                              91     0.11
+  integrators/multiply1_curvature             42     0.11
 
 Timing
 ------
@@ -71,11 +166,12 @@ Flow
   setup, 2,361 for hold.
 * Global routing: 31 buffers on 16 nets for slew, 4 for setup, 144 for
   hold; 916 s.
-* Detailed routing on twelve threads: 18,132 violations after the first
-  iteration (28,174 by the router's DRT-0199 count), 4,328 after the
-  second and 3,038 after the third, at 2 h 10 min.
+* Detailed routing on twelve threads: 28,174 violations by the router's
+  count after the first iteration (18,132 on its last progress line),
+  then 4,328, 3,038, 87, 15, 10, 10 and 0; 8,681 s against release-2's
+  5,835 s.
 
-Not run here: the repair stage, the final stage, GDS, the sign-off
-command, the own checks, revision B and its checks, the release bars and
+Not run here: the final stage, GDS, the sign-off command's checks other
+than power, the own checks, revision B and its checks, the release bars and
 the views. The run is not a clean one: its synthesis came from the same
 files in the same build folder.

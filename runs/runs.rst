@@ -203,12 +203,12 @@ violations and of the sign-off deck's judged markers.
      - `repeat-1 <repeat-1.rst>`_
    * - gate-1
      - c854677
-     - flow from the floorplan with release 1.1's clock gates; global routing reached, detailed routing still running at this record
+     - flow from the floorplan with release 1.1's clock gates through detailed routing; power at full load 59.0 mW and whole run 24.1 mW on the routed database; repair stage running at this record
      - +25.0 (global route estimate)
      - 0
      - +14.8 (estimate)
      - 
-     - not finished
+     - 0 router
      - 254.88 x 127.44
      - `gate-1 <gate-1.rst>`_
    * - function-1

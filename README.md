@@ -24,11 +24,14 @@ clocks the matchers' banks that hold their value and every SRAM through
 clock gates. Its flow repeats through global routing, since it no
 longer runs `optimize_mirroring`, whose result depended on memory
 addresses (repeat-1); that detailed routing and the later stages repeat
-is not yet shown. At commit c854677, gate-1 has built release 1.1's base layout
-through global routing, with setup at SS at +25.0 ps and hold at FF at
-+14.8 ps as estimated there; its detailed routing was still running when
-this commit was made, so the power of release 1.1's layout is not yet
-measured.
+is not yet shown. At commit c854677, gate-1 has routed release 1.1's base layout
+with 0 router violations, and on that routed database the sign-off
+command's power check measured **59.0 mW at full load**, under the goal of
+68 mW, and 24.1 mW over the whole workload run. Twelve copies draw about
+708 mW at full load and 289 mW over the whole run. The repair stage, the
+final stage, the full sign-off, revision B and the release run had not
+run on it when this commit was made, so the goal stays listed in
+`signoff/pending`.
 
 **Release 1.0 is commit 45713ef**, the commit that release-2 built: one
 `make release` from a clean checkout with an empty build folder, which
@@ -88,15 +91,17 @@ load, which power-1 measured on release-2's layout. Runs are described in
 ### Release 1.1 work
 
 These figures come from gate-1, the first run of release 1.1's files at
-commit c854677 (`runs/gate-1.rst`), which had built the base layout
-through global routing when this commit was made, and from ci-11's
-function checks on the same RTL. Nothing here is signed off.
+commit c854677 (`runs/gate-1.rst`), which had routed the base layout when
+this commit was made, and from ci-11's function checks on the same RTL.
+Nothing here is signed off.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock setup in func, SS | 1.0 ns, met with at least +8 ps | +25.0 ps after global routing's repair, estimated from the global routes; +29.9 ps after the tree repair | gate-1 | c854677 |
 | hold at FF | met | +14.8 ps after global routing's repair, estimated | gate-1 | c854677 |
-| power at full load, 1.2 mW per macro included | at most 68 mW | not yet measured: the sign-off command's power check needs routed wires | gate-1 | c854677 |
+| power at full load, over the workload's traffic, 1.2 mW per macro included | at most 68 mW | 59.0 mW per copy, 708 mW for twelve, on the detailed-routed database before the repair stage (75.6 mW in release 1.0) | gate-1 | c854677 |
+| power over the whole workload run | none, for the integrator | 24.1 mW per copy, 289 mW for twelve (57.3 mW in release 1.0) | gate-1, whole-run configuration | c854677 |
+| routing | clean | 0 router violations after detailed routing, in 2 h 25 min | gate-1 | c854677 |
 | latency and throughput on the RTL | 68 cycles, 25 per crossing | 66 cycles for every crossing, 25 per crossing | function checks of ci-11 | c854677 |
 | coverage, mutants on the RTL | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.4% of branches; 100%, 95% in control | function checks of ci-11 | c854677 |
 | outline | die 263.52 x 131.76 um, frozen | as frozen, 46.95% at floorplan | gate-1 | c854677 |
@@ -137,11 +142,12 @@ Closed for release 1.1 so far:
 
 Open:
 
-* Release 1.1 is not signed off. Gate-1's layout was still in detailed
-  routing at this commit: its power at full load, its sign-off in both
-  modes, revision B rebuilt on it (`make revb`, within 1,500 touched
-  instances) and the release run are still to come. `signoff/pending`
-  lists the power goal for both configurations with release 1.0's figure.
+* Release 1.1 is not signed off. Gate-1's routed layout was in the
+  repair stage at this commit: its final stage, its sign-off in both modes
+  with the power goal, the IR drop at its power, revision B rebuilt on it
+  (`make revb`, within 1,500 touched instances) and the release run are
+  still to come. `signoff/pending` lists the power goal for both
+  configurations.
 * The final layouts of two clean runs have not been compared, so
   detailed routing (twelve threads), the repair stage and the final stage
   are not yet shown to repeat. Repeat-1 showed it through global routing.
@@ -149,8 +155,8 @@ Open:
   has not been trimmed. The gated subtrees hold 781 of the tree's 1,056
   buffers, and the tree holds 427 dummy loads, against 151 in
   release 1.0.
-* Gate-1's detailed routing took longer than release 1.0's 97 minutes,
-  with 18,132 violations after its first iteration.
+* Gate-1's detailed routing took 2 h 25 min against release 1.0's 97
+  minutes, with 28,174 violations after its first iteration.
 * `make release` in its present form (a5afd03), with the two release
   runs one after the other, has not run as one command.
 * Scan links can cross from one lane to another, because the chains are
