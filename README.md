@@ -105,7 +105,7 @@ Nothing here is signed off.
 | latency and throughput on the RTL | 68 cycles, 25 per crossing | 66 cycles for every crossing, 25 per crossing | function checks of ci-11 | c854677 |
 | coverage, mutants on the RTL | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.4% of branches; 100%, 95% in control | function checks of ci-11 | c854677 |
 | outline | die 263.52 x 131.76 um, frozen | as frozen, 46.95% at floorplan | gate-1 | c854677 |
-| clock gates | every new gate with its test enable on `scan_enable` | 51 gates: 15 in the stub store, 28 in the matchers, 8 at the SRAMs, each with `scan_enable` | gate-1 | c854677 |
+| clock gates | every new gate with its test enable on `scan_enable` | 51 gates in the synthesized netlist: 15 in the stub store, 28 in the matchers, 8 at the SRAMs, each with `scan_enable` in the RTL; the clock, scan shift and four-state reset checks have not run on the new layout | gate-1 | c854677 |
 | scan flops | every flop but the synchronizers' | 12,703 in nine chains (12,693 in release 1.0) | gate-1, floorplan check of ci-11 | c854677 |
 
 ## Closed and open
@@ -156,7 +156,8 @@ Open:
   buffers, and the tree holds 427 dummy loads, against 151 in
   release 1.0.
 * Gate-1's detailed routing took 2 h 25 min against release 1.0's 97
-  minutes, with 28,174 violations after its first iteration.
+  minutes, although it had about as many violations after its first
+  iteration (28,174 against 27,680). The cause was not examined.
 * `make release` in its present form (a5afd03), with the two release
   runs one after the other, has not run as one command.
 * Scan links can cross from one lane to another, because the chains are
