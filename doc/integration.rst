@@ -415,7 +415,8 @@ draws 57.3 mW. That is the figure that signoff-2 and release-2 gave, and
 it is not a full-load figure. Release 1.1, not yet released, clocks the
 banks that hold their value and the SRAMs through clock gates. Its first
 routed layout (gate-1) drew 59.0 mW at full load and 24.1 mW over the
-whole run, measured before its repair stage and not signed off.
+whole run, with a static drop of 0.83% on VDD and 0.72% on VSS at the
+full-load power, measured before its repair stage and not signed off.
 
 The static drop limit is 3% of the supply on each rail, and it covers the
 chip's grid and the block's together, since their drops add. The block's

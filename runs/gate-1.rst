@@ -13,7 +13,9 @@ sign-off command's power check, run with a configuration of its own on
 the detailed-routed database (``12_detail_route.odb``), measured
 **59.0 mW at full load**, over the workload's traffic, against 75.6 mW for
 release 1.0 (power-1) and the goal of 68 mW. Over the whole workload run
-the same database draws 24.1 mW, against 57.3 mW. When this record was
+the same database draws 24.1 mW, against 57.3 mW. At the full-load power
+the static drop is 0.83% on VDD (5.78 mV, at lane 4's field map) and 0.72%
+on VSS (5.05 mV), against 0.95% and 0.84% for release 1.0. When this record was
 committed, the repair stage was running, so the final stage, GDS, the
 full sign-off and the own checks had not run.
 
