@@ -39,12 +39,12 @@ Power at full load
      - -7.5
    * - combinational
      - 17.4
-     - 16.7
-     - -0.7
+     - 15.8
+     - -1.6
    * - clock tree
      - 8.5
-     - 4.0
-     - -4.5
+     - 4.9
+     - -3.6
    * - clock gates
      - 0.0
      - 0.1
@@ -61,18 +61,25 @@ registers' quotients from 1.7 to 0.5 mW. The SRAM gates saved 4.1 mW:
 2.3 mW at the pT table (4.0 to 1.8 mW), which is read up to four times
 per crossing, and 1.8 mW over the seven field maps, which are read on
 nearly every cycle of the traffic. The clock tree's
-leaves behind the gates stop with their banks, which halved the tree's
-share. Leakage is 1.26 mW. The figure comes from the database before the
-repair stage, which adds a few buffers and no gate. Breakdown, as printed
+leaves behind the gates stop with their banks, which took 3.6 mW off the
+tree's share. The breakdown as first recorded here gave the clock tree
+4.0 mW and the combinational part 16.7 mW: ``scripts/power_breakdown.py``
+then classed a tree buffer by the last part of its name, and the tree
+builder names the buffers of a gated subtree after the gate's clock net
+(``clkbuf_3_1__f_store/buffer_clock[8]``), so 781 of them counted as
+combinational. The script now classes every instance whose name starts
+with ``clkbuf``, ``clkload`` or ``delaybuf`` as the clock tree, and the
+figures here are its output. Leakage is 1.26 mW. The figure comes from
+the database before the repair stage, which adds a few buffers and no gate. Breakdown, as printed
 by ``scripts/power_breakdown.py``::
 
   total 58.97 mW, of which leakage 1.26 mW
 
   part                instances       mW
   SRAMs                       8    28.32
-  combinational           79449    16.71
+  combinational           78668    15.76
   registers               12721     9.85
-  clock tree                702     3.97
+  clock tree               1483     4.92
   clock gates                51     0.12
 
   unit             part                   mW
@@ -80,7 +87,7 @@ by ``scripts/power_breakdown.py``::
   integrators      combinational          7.67
   matchers         combinational          7.09
   integrators      registers              5.10
-  top              clock tree             3.93
+  top              clock tree             4.88
   matchers         registers              2.22
   selector         SRAMs                  1.76
   store            registers              1.00

@@ -49,6 +49,14 @@ matchers' window tables, written only by the ring, are the largest such
 bank. The leaf buffers of the register tree take 6.8 mW of the tree's
 8.5 mW. The 1,656 registers behind the stub store's gates take 0.18 mW.
 
+The excerpts below are from ``scripts/power_breakdown.py`` as it was when
+this record was made. It classed a tree buffer by the last part of its
+name, and the tree builder names the buffers of the stub store's gated
+subtrees after the gates' clock nets (``clkbuf_3_1__f_store/buffer_clock[8]``),
+so 167 of them counted as combinational. The script as corrected gives the
+clock tree 8.48 mW over 1,013 instances and the combinational part
+17.40 mW over the traffic; the rounded figures of the table do not change.
+
 Breakdown over the traffic, as printed by ``scripts/power_breakdown.py``
 (the 25 largest register banks; a bank is the register name without its
 indices, summed over the seven lanes)::

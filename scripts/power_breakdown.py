@@ -8,13 +8,20 @@ import re
 import sys
 
 
+# The tree builder puts its buffers and dummy loads at the top and names
+# each buffer after the net that it drives, so the name of a buffer of a
+# gated subtree holds the gate's hierarchy: clkbuf_3_1__f_store/buffer_clock[8]
+def tree_cell(name):
+    return re.match(r"(clkbuf|clkload|delaybuf)", name) is not None
+
+
 # Sort an instance into a part of the design
 def part_of(name, cell):
     if cell.startswith("fakeram"):
         return "SRAMs"
     if cell.startswith("ICG"):
         return "clock gates"
-    if re.match(r"(clkbuf|clkload|delaybuf)", name.split("/")[-1]):
+    if tree_cell(name) or tree_cell(name.split("/")[-1]):
         return "clock tree"
     if re.match(r"(SDF|DFF|ASYNC|DHL|DLL)", cell):
         return "registers"
@@ -23,7 +30,7 @@ def part_of(name, cell):
 
 # Name the unit from the hierarchy, folding the lanes together
 def unit_of(name):
-    if "/" not in name:
+    if "/" not in name or tree_cell(name):
         return "top"
     head = name.split("/")[0]
     match = re.match(r"lane\[\d+\]\.(\w+)", head)
