@@ -197,7 +197,15 @@ export ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 export ECO_PASSES      ?= 3
 export ECO_SLEW_MARGIN ?= 5
 export ECO_CAP_MARGIN  ?= 5
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_PASSES ECO_SLEW_MARGIN ECO_CAP_MARGIN ROUTE_ITERATIONS
+# Clock pins over this slew at the slow corner, in ps, get a buffer of
+# their own near them, one for each group within the radius. The
+# requirements allow 60 ps at TT, and on the routed wires the slow corner
+# reads less than a tenth more than TT.
+export ECO_CLOCK_SLEW     ?= 50
+export ECO_CLOCK_GROUP_UM ?= 20
+export ECO_CLOCK_BUFFER   ?= BUFx8_ASAP7_75t_L
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_PASSES ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+  ECO_CLOCK_SLEW ECO_CLOCK_GROUP_UM ECO_CLOCK_BUFFER ROUTE_ITERATIONS
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/extract.sum flow-force
 	$(call flow_stamp,$@,cat $<; sha256sum $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/eco.tcl \
 	  $(FLOW_SCRIPTS)/eco_route.tcl $(FUNC_SDC); \
