@@ -55,24 +55,19 @@ signoff-summary:
 	@passed=$$(grep -c ' passed$$' $(SIGNOFF_RESULTS)); failed=$$(grep -c ' failed$$' $(SIGNOFF_RESULTS)); \
 	  cat $(SIGNOFF_RESULTS); echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
 
-# The release run: the layouts of both revisions, then the sign-off
-# command's release bars (nothing may be open) on both configurations, one
-# after the other, each recording its figures (--release --record: the
-# release run is also the recorded sign-off run, so the command runs once per
-# configuration), beside the own checks and the hand-off views of both
-# revisions built from the same databases. Fails when one fails. The two
-# release runs go one at a time: side by side with each other and the views
-# they needed more memory than the machine's 47 GB, and the kernel's
-# out-of-memory killer stopped one (release-2).
-release: signoff-layout
-	@mkdir -p $(SIGNOFF_BUILD)
-	@rm -f $(SIGNOFF_RESULTS)
-	@$(MAKE) --no-print-directory -j3 release-bars signoff-own release-views
+# The release run: make signoff, then the sign-off command's release bars
+# (nothing may be open) on both configurations, one after the other, beside
+# the hand-off views of both revisions built from the same databases. Fails
+# when one fails. The two release runs go one at a time: side by side with
+# each other and the views they needed more memory than the machine's
+# 47 GB, and the kernel's out-of-memory killer stopped one (release-2).
+release: signoff
+	@$(MAKE) --no-print-directory -j2 release-bars release-views
 	@$(MAKE) --no-print-directory signoff-summary
 
 release-bars:
-	$(call signoff_step,release,signoff run $(CI_CONFIG) --release --record)
-	$(call signoff_step,release_revb,signoff run $(REVB_CONFIG) --release --record)
+	$(call signoff_step,release,signoff run $(CI_CONFIG) --release)
+	$(call signoff_step,release_revb,signoff run $(REVB_CONFIG) --release)
 
 release-base:
 	$(call signoff_step,release,signoff run $(CI_CONFIG) --release)
