@@ -59,9 +59,20 @@ def main(arguments):
         core = chain_flops(connectivity, "scan_out[0]")
         swap_scan_inputs(netlist, text, ring[len(ring) // 2], core[len(core) // 2])
     elif case == "clock_gate_closed":
-        # Tie the test enable of one clock gate low, so that its flops stop in shift
-        gates = sorted(name for name in netlist.instances if connectivity.kind(name) == "clock_gate")
-        victim = gates[0]
+        # Tie the test enable of one clock gate low, so that its flops stop in
+        # shift. Only a gate that clocks scan flops will do: an SRAM's gate
+        # clocks no flop, and with it closed every chain still shifts.
+        gates = set()
+        for name, (_, pins) in netlist.instances.items():
+            if "SI" not in pins or "CLK" not in pins:
+                continue
+            found, _, _ = connectivity.source(connectivity.pin_net(name, "CLK"))
+            if found and found[0] == "cell" and connectivity.kind(found[1]) == "clock_gate":
+                gates.add(found[1])
+        if not gates:
+            print("make_bad_case: no clock gate clocks a scan flop")
+            return 1
+        victim = sorted(gates)[0]
         text.add_wire("bad_case_low")
         text.add_instance("TIELOx1_ASAP7_75t_L", "bad_case_tie", {"L": "bad_case_low"})
         text.connect(victim, "SE", "bad_case_low")
