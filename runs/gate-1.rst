@@ -168,7 +168,7 @@ Flow
   129.60 um (ci-10).
 * Clock trees: 51 clock gates. The register tree (``clk_core_regs``) has
   4,547 sinks and 275 buffers, 228 of them leaves. The 43 gated subtrees
-  have 781 buffers, and the tree holds 427 dummy loads (151 in release 1.0). Each SRAM
+  have 781 buffers, and the tree holds 386 dummy loads (151 in release 1.0). Each SRAM
   clock gate hangs on the input net of the leaf buffer nearest its macro,
   sized to ICGx4.
 * Tree repair: 971 buffers on 324 nets for slew and capacitance, 2 for
