@@ -172,8 +172,10 @@ open. All twelve bench runs pass at ``LANES`` = 7.
        their value and the SRAMs are clocked through clock gates.
      - sign-off power over the traffic (power-1 before the gates, 75.6
        mW), and the whole run beside it from the whole-run configuration
-     - open: gate-1 measured 59.0 mW on its routed database, and no
-       sign-off run of a final layout has judged the goal yet
+     - covered on gate-2's final layout: the sign-off command's power
+       check gives 59.0 mW at full load against 68 mW, with SIGNOFF PASS
+       on both configurations; a release run of release 1.1 has not yet
+       judged it
    * - P2
      - Three clean runs of the same files gave two layouts, with setup at
        SS of +8.4 or +10.2 ps and 3 or 6 buffers in the repair stage.
@@ -181,7 +183,10 @@ open. All twelve bench runs pass at ``LANES`` = 7.
      - ``optimize_mirroring`` ordered nets of equal length by memory
        address. The flow no longer runs it.
      - repeat-1: the tree repair and global routing run twice each from
-       one input give byte-identical databases
+       one input give byte-identical databases; release-3, a clean clone,
+       gave gate-1's databases byte for byte through global routing and
+       the same router progress through 70% of detailed routing's third
+       iteration
      - open until two clean runs give the same final layout
 
 The review also worked these through and found them sound: the slot

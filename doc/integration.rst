@@ -403,27 +403,46 @@ reset pins are timed to reach their synchronizers within one core period.
 Power and IR drop
 -----------------
 
-Budget the chip for the block's power at full load. Power-1 measured
-release 1.0's layout over the sustained workload's traffic alone, a
-crossing every 25 cycles for 4,053 ns, in the ``func`` mode at TT: 75.6 mW
-per copy. Twelve copies draw about 907 mW, or 108 mA per copy at 0.7 V.
-The eight SRAM macros take 32.4 mW of it, which rests on their
-typical-only views and the 1.2 mW per macro that the analysis adds, so the
-figure is an estimate. Over the whole workload run, most of which is the
-ring loading the configuration while the core is idle, the same layout
-draws 57.3 mW. That is the figure that signoff-2 and release-2 gave, and
-it is not a full-load figure. Release 1.1, not yet released, clocks the
-banks that hold their value and the SRAMs through clock gates. Its first
-routed layout (gate-1) drew 59.0 mW at full load and 24.1 mW over the
-whole run, with a static drop of 0.83% on VDD and 0.72% on VSS at the
-full-load power, measured before its repair stage and not signed off.
+Budget the chip for the block's power at full load: a crossing every 25
+cycles, the workload's traffic from 58,181 to 62,234 ns of the bench's
+run, in the ``func`` mode at TT, with 1.2 mW added for each SRAM macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (45713ef)
+     - release 1.1 files (gate-2, not released)
+   * - power per copy at full load
+     - 75.6 mW (power-1)
+     - 59.0 mW
+   * - twelve copies at full load
+     - 907 mW
+     - 708 mW
+   * - current per copy at 0.7 V
+     - 108 mA
+     - 84 mA
+   * - of which the eight SRAM macros
+     - 32.4 mW
+     - 28.3 mW
+   * - power per copy over the whole workload run
+     - 57.3 mW (release-2)
+     - 24.1 mW (gate-2)
+
+The whole run is mostly the ring loading the configuration while the core
+is idle; it is not a full-load figure, and release 1.0's 57.3 mW, which
+signoff-2 and release-2 gave, is of that kind. The SRAM figures rest on
+the macros' typical-only views and the 1.2 mW per macro that the analysis
+adds, so every power figure here is an estimate. Release 1.1 clocks the
+matchers' banks that hold their value and each SRAM through clock gates,
+which is where its 16.6 mW less comes from.
 
 The static drop limit is 3% of the supply on each rail, and it covers the
 chip's grid and the block's together, since their drops add. The block's
-share is what power-1 measured at full load with every M9 pin fed, and the
-chip's grid must keep its own drop at the block's M9 pins within the rest.
-The worst drop on both rails lies at the field map SRAM of lane 6, near
-the south-east corner.
+share is what the sign-off command's drop analysis gives at full-load
+power with every M9 pin fed, and the chip's grid must keep its own drop at
+the block's M9 pins within the rest. The worst drop on both rails lies at
+a lane's field map SRAM, near the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +455,21 @@ the south-east corner.
      - 3% (21 mV)
      - 3% (21 mV)
      -
-   * - the block, from its M9 pins to the cells, at full load
+   * - the block at full load, release 1.0
      - 0.95% (6.7 mV)
      - 0.84% (5.9 mV)
      - power-1
-   * - left to the chip, up to the block's M9 pins
+   * - left to the chip, release 1.0
      - 2.05% (14.3 mV)
      - 2.16% (15.1 mV)
+     -
+   * - the block at full load, release 1.1 files
+     - 0.83% (5.8 mV)
+     - 0.72% (5.1 mV)
+     - gate-2
+   * - left to the chip, release 1.1 files
+     - 2.17% (15.2 mV)
+     - 2.28% (15.9 mV)
      -
 
 Ring master

@@ -131,3 +131,12 @@ ci-11
 The same on a fresh clone of commit c854677: 18 min 1 s (1,081 s), ``6
 passed, 0 failed``. The flow's synthesis and placement (gate-1, eight
 threads) ran beside it.
+
+ci-12
+-----
+
+The same on a fresh clone of commit 124d77b, with an empty home: 21 min
+5 s (1,265 s), ``6 passed, 0 failed``. Gate-2's final stage, revision B
+and sign-off ran beside it. The commits after it up to the landing
+commit change ``make release``, a bad case of the scan shift check and
+records and documents.

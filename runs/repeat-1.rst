@@ -106,7 +106,14 @@ heap use differed in the logs. Both runs repaired the tree with 1,092
 slew buffers on 351 nets, 5 setup buffers and 2,408 hold buffers, and
 reached +27.1 ps of setup at SS after global routing.
 
-Not run here: detailed routing, the repair stage and the final stage
-after the fix, and thread counts other than eight. Detailed routing runs
+Release-3 later ran ``make release`` on a clean clone of 42f21e1, whose
+flow files and RTL are gate-1's (c854677). Every database that it wrote,
+``1_synth.odb`` through ``11_global_route.odb``, is byte for byte gate-1's,
+and detailed routing gave the same violation counts on each of its first
+29 progress lines (through 70% of the third iteration) before the kernel's
+out-of-memory killer stopped it (``release-3.rst``).
+
+Not run here: detailed routing to its end, the repair stage and the final
+stage after the fix, and thread counts other than eight. Detailed routing runs
 on twelve threads. Whether it repeats is judged from the final layouts of
 two clean runs of the release 1.1 files (see ``runs.rst``).

@@ -203,7 +203,7 @@ violations and of the sign-off deck's judged markers.
      - `repeat-1 <repeat-1.rst>`_
    * - gate-1
      - c854677
-     - flow from the floorplan with release 1.1's clock gates through detailed routing; power at full load 59.0 mW and whole run 24.1 mW on the routed database; repair stage running at this record
+     - flow from the floorplan with release 1.1's clock gates through detailed routing; power at full load 59.0 mW and whole run 24.1 mW on the routed database; its repair and final stages and its sign-off are recorded under gate-2
      - +25.0 (global route estimate)
      - 0
      - +14.8 (estimate)
@@ -211,6 +211,36 @@ violations and of the sign-off deck's judged markers.
      - 0 router
      - 254.88 x 127.44
      - `gate-1 <gate-1.rst>`_
+   * - trim-1
+     - c854677 (gate-1's placement)
+     - clock trees and tree repair with BUFx4 to BUFx12 allowed in the tree; not taken
+     - +27.6 (tree repair)
+     - 0
+     - +14.4 (tree repair)
+     - not routed
+     - not routed
+     - 254.88 x 127.44
+     - `trim-1 <trim-1.rst>`_
+   * - release-3
+     - 42f21e1
+     - ``make release`` on a clean clone; stopped by the out-of-memory killer in detailed routing; byte-identical to gate-1 through global routing
+     - +25.0 (global route estimate)
+     - 0
+     - +14.8 (estimate)
+     - 
+     - not finished
+     - 254.88 x 127.44
+     - `release-3 <release-3.rst>`_
+   * - gate-2
+     - 124d77b, 0df3618 (gate-1's routing)
+     - repair stage with the clock leaf split, final stage, revision B, own checks, views, sign-off of both configurations
+     - +30.5
+     - 0
+     - +3.7
+     - 
+     - 0 router, 0 judged
+     - 254.88 x 127.44
+     - `gate-2 <gate-2.rst>`_
    * - function-1
      - 21ba61a
      - sign-off design, bench, coverage, mutants
@@ -331,6 +361,16 @@ violations and of the sign-off deck's judged markers.
      - not routed
      - 
      - `ci-11 <ci-1.rst>`_
+   * - ci-12
+     - 124d77b
+     - as ci-5
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - `ci-12 <ci-1.rst>`_
 
 Place-1 to place-3 ran the flow scripts before they were committed, with a
 working copy of the constraints that gave the reset pins their input delays.
@@ -347,3 +387,6 @@ Release-1 rewrote both configurations' rows; it missed the slew limit on
 three pins, so the file holds the figures of a run that was not signed
 off. Release-2 rewrote both configurations' rows again, from a run that
 the sign-off command passed.
+Gate-2 rewrote the base's rows and revision B's rows of
+``runs/signoff.csv`` from its ``--record`` runs at 0df3618, on a layout
+that was not built from a clean checkout.

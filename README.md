@@ -8,7 +8,7 @@ to the link hub, 66 cycles after the crossing's first stub beat. A
 configuration ring on its own 50 MHz clock loads the field maps, windows and
 pT table and reads the counters.
 
-![Routed layout of the base revision, signal layers M2 to M7, run release-2](runs/release-2.png)
+![Routed layout of release 1.1's base revision, signal layers M2 to M7, run gate-2](runs/gate-2.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (units, pipeline, floorplan, clocking, sizes and
@@ -16,22 +16,25 @@ margins). `doc/design_review.rst` holds the review findings and the test or
 run that covers each. `doc/integration.rst` has the notes for chip
 integration.
 
-**Status. Release 1.0 is signed off (commit 45713ef). Release 1.1 is in
-progress and not signed off.** Release 1.0 draws 75.6 mW at full load
-(power-1), over the 68 mW that the specification now sets for the
-workload's traffic, so `signoff/pending` lists the power goal. Release 1.1
-clocks the matchers' banks that hold their value and every SRAM through
-clock gates. Its flow repeats through global routing, since it no
-longer runs `optimize_mirroring`, whose result depended on memory
-addresses (repeat-1); that detailed routing and the later stages repeat
-is not yet shown. At commit c854677, gate-1 has routed release 1.1's base layout
-with 0 router violations, and on that routed database the sign-off
-command's power check measured **59.0 mW at full load**, under the goal of
-68 mW, and 24.1 mW over the whole workload run. Twelve copies draw about
-708 mW at full load and 289 mW over the whole run. The repair stage, the
-final stage, the full sign-off, revision B and the release run had not
-run on it when this commit was made, so the goal stays listed in
-`signoff/pending`.
+**Status. Release 1.0 is signed off (commit 45713ef). Release 1.1 is not
+released: no clean `make release` of its files has finished.** Release
+1.1 clocks the matchers' banks that hold their value and every SRAM
+through clock gates, and its flow no longer runs `optimize_mirroring`,
+whose result depended on memory addresses. Its layout, gate-2, was built
+in the project's build folder: the stages through detailed routing ran at
+commit c854677 (gate-1), and the repair stage, the final stage, revision
+B, the own checks, the views and the sign-off runs at 124d77b and 0df3618,
+which change nothing before the repair stage. On gate-2 the sign-off
+command gave **SIGNOFF PASS on the base (28 checks passed) and on
+revision B (29 passed)**, with **59.0 mW at
+full load** against the goal of 68 mW (75.6 mW in release 1.0), so
+`signoff/pending` is empty. The release bars (`signoff run --release`,
+nothing open) passed on both configurations on the same layout (29 and
+30 checks passed). Release-3, a clean `make release`
+at 42f21e1, was stopped by the kernel's out-of-memory killer in detailed
+routing; every database that it wrote, through global routing, is
+byte-identical to gate-1's. The release run of release 1.1 is the next
+step.
 
 **Release 1.0 is commit 45713ef**, the commit that release-2 built: one
 `make release` from a clean checkout with an empty build folder, which
@@ -41,7 +44,8 @@ bars on the base. Revision B's release bars, stopped there by lack of
 memory, passed when `make release-revb` ran alone on the same build.
 Release 1.0's power was measured over the whole workload run (57.3 mW),
 most of which is the ring loading the configuration while the core is
-idle. Revision B awaits the link hub owner's approval.
+idle; over the traffic alone the same layout draws 75.6 mW (power-1).
+Revision B awaits the link hub owner's approval.
 
 **RTL freeze.** The RTL of release 1.0 was frozen at commit 7a8a788, and
 with it the outline: die 263.52 x 131.76 um, core 254.88 x 127.44 um. The
@@ -50,64 +54,55 @@ gates, with the same outline and function.
 
 ## Targets and results
 
+### Release 1.1, gate-2
+
+These figures come from gate-2 (`runs/gate-2.rst`): the sign-off command
+with `--record` on both configurations at commit 0df3618, on the layout
+described above, and the own checks of `make release` on the same
+databases. Power is at TT in `func`, over the workload's traffic (58,181
+to 62,234 ns). Runs are described in `runs/runs.rst`.
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| core clock setup, func and shift, SS, 5% OCV, 30 ps uncertainty | 1.0 ns, met; at least +8 ps in func | met: WNS +30.5 ps in func, +698.3 ps in shift, extracted; +283.5 / +779.0 ps at TT, +408.5 / +812.3 ps at FF | gate-2 | 0df3618 |
+| hold at every corner, both modes | met | met: +30.3 ps at SS, +15.2 ps at TT, +3.7 ps at FF | gate-2 | 0df3618 |
+| stub input delay, candidate output delay, ring ports | 450 ps, 400 ps, 8 ns | met, timed in sign-off against the mean clock arrival | gate-2 | 0df3618 |
+| port registers near the mean clock arrival | 50 ps in func | 17.0 ps at most (clk_core, SS) | gate-2 | 0df3618 |
+| clock pin slew at typical | 60 ps | 38.8 ps, after the repair stage split seven leaf nets (92.6 ps before, gate-1) | gate-2 | 0df3618 |
+| clock insertion and spread, clk_core at SS | none | 302.7 ps mean, 105.9 ps spread over the registers (39.5 ps in release 1.0; the gated banks are the latest) | gate-2, own check | 0df3618 |
+| latency, first stub beat to last candidate beat | at most 68 cycles | 66 cycles for every crossing, RTL and final netlist | gate-2 | 0df3618 |
+| throughput | one frame per 25 cycles | 25 cycles per crossing | gate-2 | 0df3618 |
+| size | about 50,000 cells; LANES 7 to 10, nearest 50,000 | LANES 7; 79,291 logic cells in the synthesized netlist, 88,032 placed cells after scan, tree and repair | gate-2 | 0df3618 |
+| utilization | 48% at the start | 46.95% at floorplan, 49.19% routed (cells, taps and macros over the core) | gate-2, own check | 0df3618 |
+| outline | 2:1, long edge north, fixed at RTL freeze | die 263.52 x 131.76 um, core 254.88 x 127.44 um, as frozen | gate-2, own check | 0df3618 |
+| pins | buses north in the hub's order, the rest west | as specified | gate-2, own check | 0df3618 |
+| SLVT share | at most 35% of cells | 13.23% | gate-2, own check | 0df3618 |
+| signal layers | M1 to M7 | M2 to M7, 602.5 mm of wire | gate-2 | 0df3618 |
+| power at full load, over the workload's traffic, 1.2 mW per macro included | at most 68 mW | **59.0 mW per copy, 708 mW for twelve copies** (75.6 mW in release 1.0) | gate-2 | 0df3618 |
+| power over the whole workload run | none, for the integrator | 24.1 mW per copy, 289 mW for twelve (57.3 mW in release 1.0) | gate-2, whole-run configuration with `--only power` | 0df3618 |
+| IR drop at full load | 3% per rail, 1.2 mW per macro | 0.83% on VDD (5.8 mV), 0.72% on VSS (5.1 mV), both at a field map SRAM | gate-2 | 0df3618 |
+| routing, DRC, LVS, antennas | clean | 0 router violations; 0 judged DRC markers; LVS by trace clean; no antenna rules in the kit | gate-2 | 0df3618 |
+| electrical | Liberty and SDC limits, a buffer at each port | met: worst slew 300.5 ps at SS against 320 ps, on a scan input; a buffer at each port | gate-2 | 0df3618 |
+| equivalence, bench on the final netlist, crossings | pass | pass | gate-2 | 0df3618 |
+| coverage | 90% of lines and branches | 100% lines, 99.4% branches | gate-2 | 0df3618 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | gate-2 | 0df3618 |
+| clock gates | every new gate with its test enable on `scan_enable` | 51 gates: 15 in the stub store, 28 in the matchers, 8 at the SRAMs; the shift check shifts every chain with them | gate-2 | 0df3618 |
+| scan | shift through every chain | 9 chains, 12,703 flops, 2,595 cycles, every bit as expected | gate-2, own check | 0df3618 |
+| reset | no control output unknown after reset, four-state | every output but the scan outputs known and zero | gate-2, own check | 0df3618 |
+| revision B budgets on the base layout | 550 ps in, 500 ps out | stub inputs +209.1 ps, candidate outputs +315.9 ps of setup slack at SS | gate-2, own check | 0df3618 |
+| revision B: ECO size | at most 1,500 instances added, resized or moved | 130: 64 resized, 84 moved (18 of them also resized), 0 added, 0 removed | gate-2, own check | 0df3618 |
+| revision B: its own budgets, 550 ps in, 500 ps out | met at sign-off | met: candidate outputs +206.9 ps at SS, stub inputs +209.1 ps at SS and +15.5 ps of hold at FF | gate-2, own check | 0df3618 |
+| revision B: sign-off | SIGNOFF PASS, clock tree, logic, outline and other pins frozen | SIGNOFF PASS: setup +30.5 ps at SS, hold +3.7 ps at FF; 0 changes to the frozen clock tree, logic, outline, pins and pin order; candidate outputs +206.9 ps at SS | gate-2 | 0df3618 |
+
 ### Release 1.0
 
-These figures are release 1.0's. They come from release-2, one `make
-release` from a clean checkout at commit 45713ef, except the power at full
-load, which power-1 measured on release-2's layout. Runs are described in
-`runs/runs.rst`, release-2 in `runs/release-2.rst`.
-
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| core clock setup, func and shift, SS, 5% OCV, 30 ps uncertainty | 1.0 ns, met | met: WNS +10.2 ps in func, +574.8 ps in shift, extracted | release-2 | 45713ef |
-| hold at every corner, both modes | met | met: +10.9 ps at SS, +11.3 ps at TT, +6.8 ps at FF | release-2 | 45713ef |
-| stub input delay, candidate output delay, ring ports | 450 ps, 400 ps, 8 ns | met, timed in sign-off against the mean clock arrival | release-2 | 45713ef |
-| port registers near the mean clock arrival | 30 ps | 19.5 ps at most | release-2 | 45713ef |
-| clock pin slew at typical | 60 ps | 45.5 ps | release-2 | 45713ef |
-| clock insertion and spread, clk_core at SS | none | 319.6 ps mean, 39.5 ps spread over the registers | release-2, own check | 45713ef |
-| latency, first stub beat to last candidate beat | at most 68 cycles | 66 cycles for every crossing, RTL and final netlist | release-2 | 45713ef |
-| throughput | one frame per 25 cycles | 25 cycles per crossing | release-2 | 45713ef |
-| size | about 50,000 cells; LANES 7 to 10, nearest 50,000 | LANES 7; 80,870 logic cells in the synthesized netlist, 88,965 placed cells after scan, tree and repair | release-2 | 45713ef |
-| utilization | 48% at the start | 47.92% after the scan swap, 49.27% routed (cells, taps and macros over the core) | release-2, own check | 45713ef |
-| outline | 2:1, long edge north, fixed at RTL freeze | die 263.52 x 131.76 um, core 254.88 x 127.44 um | release-2, own check | 45713ef |
-| pins | buses north in the hub's order, the rest west | as specified | release-2, own check | 45713ef |
-| SLVT share | at most 35% of cells | 12.98% | release-2, own check | 45713ef |
-| signal layers | M1 to M7 | M2 to M7, 588.2 mm of wire | release-2 | 45713ef |
-| power at full load, over the workload's traffic, 1.2 mW per macro included | at most 68 mW | 75.6 mW, not met (57.3 mW over the whole run) | power-1 | 45713ef |
-| IR drop | 3% per rail, 1.2 mW per macro | 0.95% on VDD (6.7 mV), 0.84% on VSS at full load | power-1 | 45713ef |
-| routing, DRC, LVS, antennas | clean | 0 router violations; 0 judged DRC markers (deck on 76 of 378 windows); LVS by trace clean; no antenna rules in the kit | release-2 | 45713ef |
-| electrical | Liberty and SDC limits, a buffer at each port | met: worst slew 299.1 ps at SS against 320 ps, after the repair stage's slew repair on the extracted wires; a buffer at each port | release-2 | 45713ef |
-| equivalence, bench on the final netlist, crossings | pass | pass | release-2 | 45713ef |
-| coverage | 90% of lines and branches | 100% lines, 99.4% branches | release-2 | 45713ef |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release-2 | 45713ef |
-| scan | shift through every chain | 9 chains, 12,675 flops, 2,591 cycles, every bit as expected | release-2, own check | 45713ef |
-| reset | no control output unknown after reset, four-state | every output but the scan outputs known and zero | release-2, own check | 45713ef |
-| revision B budgets on the base layout | 550 ps in, 500 ps out | stub inputs +216.0 ps, candidate outputs +250.0 ps of setup slack at SS | release-2, own check | 45713ef |
-| revision B: candidate bus at the east end, descending | north edge, east end, mirror of the base order | cand_data[63] at 234.2 um to cand_valid at 259.2 um on M5 at the base pitch; every other pin and macro as in the base | release-2, own check | 45713ef |
-| revision B: ECO size | at most 1,500 instances added, resized or moved | 130: 64 resized, 84 moved (18 of them also resized), 0 added, 0 removed | release-2, own check | 45713ef |
-| revision B: its own budgets, 550 ps in, 500 ps out | met at sign-off | met: candidate outputs +184.8 ps at SS, stub inputs +216.3 ps at SS and +7.7 ps of hold at FF | release-2, own check | 45713ef |
-| revision B: sign-off | SIGNOFF PASS, clock tree, logic, outline and other pins frozen | SIGNOFF PASS: setup +10.2 ps at SS, hold +6.8 ps at FF; 0 frozen changes outside the candidate pins; equivalent to the synthesized netlist | release-2 | 45713ef |
-
-### Release 1.1 work
-
-These figures come from gate-1, the first run of release 1.1's files at
-commit c854677 (`runs/gate-1.rst`), which had routed the base layout when
-this commit was made, and from ci-11's function checks on the same RTL.
-Nothing here is signed off.
-
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| core clock setup in func, SS | 1.0 ns, met with at least +8 ps | +25.0 ps after global routing's repair, estimated from the global routes; +29.9 ps after the tree repair | gate-1 | c854677 |
-| hold at FF | met | +14.8 ps after global routing's repair, estimated | gate-1 | c854677 |
-| power at full load, over the workload's traffic, 1.2 mW per macro included | at most 68 mW | 59.0 mW per copy, 708 mW for twelve, on the detailed-routed database before the repair stage (75.6 mW in release 1.0) | gate-1 | c854677 |
-| power over the whole workload run | none, for the integrator | 24.1 mW per copy, 289 mW for twelve (57.3 mW in release 1.0) | gate-1, whole-run configuration | c854677 |
-| IR drop at full load | 3% per rail | 0.83% on VDD (5.8 mV), 0.72% on VSS, on the detailed-routed database | gate-1 | c854677 |
-| routing | clean | 0 router violations after detailed routing, in 2 h 25 min | gate-1 | c854677 |
-| latency and throughput on the RTL | 68 cycles, 25 per crossing | 66 cycles for every crossing, 25 per crossing | function checks of ci-11 | c854677 |
-| coverage, mutants on the RTL | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.4% of branches; 100%, 95% in control | function checks of ci-11 | c854677 |
-| outline | die 263.52 x 131.76 um, frozen | as frozen, 46.95% at floorplan | gate-1 | c854677 |
-| clock gates | every new gate with its test enable on `scan_enable` | 51 gates in the synthesized netlist: 15 in the stub store, 28 in the matchers, 8 at the SRAMs, each with `scan_enable` in the RTL; the clock, scan shift and four-state reset checks have not run on the new layout | gate-1 | c854677 |
-| scan flops | every flop but the synchronizers' | 12,703 in nine chains (12,693 in release 1.0) | gate-1, floorplan check of ci-11 | c854677 |
+Release 1.0's figures are in `runs/release-2.rst`, from one `make release`
+from a clean checkout at commit 45713ef: setup +10.2 ps at SS in func,
+hold +6.8 ps at FF, clock pin slew 45.5 ps at TT, 88,965 placed cells,
+revision B 130 instances touched, SIGNOFF PASS on both. Its power at full
+load, measured later over the traffic alone with the same layout, is
+75.6 mW and 0.955% of static drop on VDD (power-1); the 57.3 mW that
+release-2 recorded is over the whole workload run.
 
 ## Closed and open
 
@@ -121,56 +116,66 @@ design, fill and GDS), and revision B as an ECO on the base's routed
 database (`make revb`) with its own sign-off configuration and own checks.
 Release-2 signed off both revisions from a clean checkout.
 
-Closed for release 1.1 so far:
+Closed for release 1.1, on gate-2's layout, not yet by a release run:
 
-* Power is measured at full load, over the workload's traffic (power-1),
-  and over the whole run by a second configuration,
-  `signoff/track_extrapolator_whole_run.toml`, run with `--only power`.
+* The power goal: 59.0 mW at full load against 68 mW, judged by the
+  sign-off command on the final layout. Power is measured at full load,
+  over the workload's traffic, and over the whole run by a second
+  configuration, `signoff/track_extrapolator_whole_run.toml`, run with
+  `--only power`. By part, against release 1.0: SRAMs 32.4 to 28.3 mW,
+  registers 17.3 to 9.9 mW, clock tree 8.5 to 4.9 mW, combinational
+  17.4 to 15.8 mW (`runs/gate-1.rst`; gate-2's repair stage adds 28
+  buffers and leaves these figures to the tenth).
 * The clock gates: the matchers' window tables, working records, final
   records and m1 result registers, and every SRAM, each with `scan_enable`
-  as its test enable. The bench passes on the RTL at 66 cycles and 25 per
-  crossing, coverage is 100% of lines and 99.4% of branches, and the
-  mutant bars are met (100% and 95% in control); no mutant of a new enable
-  survived.
+  as its test enable. The bench passes on the RTL and the final netlist at
+  66 cycles and 25 per crossing, coverage is 100% of lines and 99.4% of
+  branches, and the mutant bars are met; no mutant of a new enable
+  survived. The clock, scan shift and four-state reset checks pass.
+* The clock pin slew: the repair stage gives clock pins over 50 ps at the
+  slow corner on the routed wires a buffer near them (gate-2).
 * The cause of release 1.0's two layouts (`optimize_mirroring`), and the
   flow without it: the tree repair and global routing, each run twice from
-  one input, gave byte-identical databases (repeat-1).
+  one input, gave byte-identical databases (repeat-1), and release-3, a
+  clean clone, repeated gate-1's databases byte for byte through global
+  routing.
 * The outline stays at release 1.0's die although the gated RTL is smaller
   (ci-10 caught the shrunk die).
-* The flow repairs setup to 25 ps of slack, so that the gated banks,
-  which the tree clocks 10 to 20 ps after the ungated leaves, leave margin:
-  +29.9 ps after the tree repair against +24.4 ps in release 1.0.
+* Setup at SS stays over +8 ps in func: +30.5 ps, since the flow repairs
+  setup to 25 ps of slack.
+* Revision B rebuilt on release 1.1's base by `make revb`, within 1,500
+  touched instances; `eco/revb_touched.csv` is renewed.
 
 Open:
 
-* Release 1.1 is not signed off. Gate-1's routed layout was in the
-  repair stage at this commit: its final stage, its sign-off in both modes
-  with the power goal, revision B rebuilt on it
-  (`make revb`, within 1,500 touched instances) and the release run are
-  still to come. `signoff/pending` lists the power goal for both
-  configurations.
-* The final layouts of two clean runs have not been compared, so
-  detailed routing (twelve threads), the repair stage and the final stage
-  are not yet shown to repeat. Repeat-1 showed it through global routing.
-* The clock tree's own share (leaf buffers, dummy loads, cluster size)
-  has not been trimmed. The gated subtrees hold 781 of the tree's 1,056
-  buffers, and the tree holds 427 dummy loads, against 151 in
-  release 1.0.
-* Gate-1's detailed routing took 2 h 25 min against release 1.0's 97
-  minutes, although it had about as many violations after its first
-  iteration (28,174 against 27,680). The cause was not examined.
-* `make release` in its present form (a5afd03), with the two release
-  runs one after the other, has not run as one command.
+* Release 1.1 has no release run. Release-3 was stopped in detailed
+  routing, and gate-2 is not a clean run. One clean `make release` at the
+  current commit, which also gives the second final layout for the repeat
+  comparison, is still to come. Gate-2 passed the release bars on both
+  configurations, but it is not a release run.
+* The final layouts of two clean runs have not been compared. Detailed
+  routing repeated as far as release-3 ran (the same violation counts
+  through 70% of its third iteration); the repair and final stages were
+  not repeated.
+* The clock tree's own share has been read but not trimmed (trim-1): all
+  1,090 tree buffers are BUFx12; allowing smaller buffers saved about
+  0.55 mW by an estimate at the tree stage, for 2.3 ps of setup, and was
+  not taken into release 1.1.
+* Detailed routing of the gated design took 2 h 25 min in gate-1 and
+  was at 72 minutes in its third iteration when release-3 was stopped,
+  against release 1.0's 97 minutes in all. Both ran beside other work;
+  the cause was not examined.
 * Scan links can cross from one lane to another, because the chains are
   ordered by clock leaf; the longest are the nets that the repair stage
   buffers. Buffering them at stitching, at their cause, was not tried.
 * Hold repair puts most of its buffers on scan paths, where chains join
   neighbouring flops with no delay between QN and SI.
-* Detailed routing took 97 minutes of release 1.0's 2 h 54 min to GDS,
-  most of it on pin access on M2.
+* The tree builder clustered far sinks onto leaves 100 um away (gate-1).
+  The repair stage mends the slew on the routed wires; the clustering
+  itself was not changed.
 
 Not run or not judged: the DRC deck ran on 76 of the die's 378 windows, and
-57,572 markers (release-2, base) in 17 rules that stock blocks also break
+57,499 markers (gate-2, base) in 17 rules that stock blocks also break
 were not judged. The kit has no antenna rules and no LVS deck, so LVS
 traced the GDS's metal to the cells' pins without extracting devices. The
 SRAMs have typical timing views only, so paths through them are estimates
@@ -178,7 +183,7 @@ with a 10% derate, and so is their power. The kit's extraction rules hold
 one corner, so the views carry one SPEF for every corner. One mutant of
 release 1.1's RTL survives (`update_substep != LAST_SUBSTEP` stuck at 1 in
 `integration_lane`), the same that release 1.0 left, and
-`runs/function-1.rst` gives the argument. The cell count is 62% over the
+`runs/function-1.rst` gives the argument. The cell count is 59% over the
 planned 50,000 even at the smallest legal lane count, because each window
 matcher is about twice its planned size (`runs/trial-synthesis.rst`).
 
@@ -221,7 +226,13 @@ configurations' sign-off beside the own checks, and 53 minutes for the
 release bars beside the views, with the two release runs side by side.
 Run one after the other, as `make release` now does, they take about
 80 minutes, beside the views' 47. `make revb` takes about 20 minutes on four threads, and each
-configuration's sign-off about 40 minutes.
+configuration's sign-off about 40 minutes. On release 1.1's files, with
+other work beside them: detailed routing 2 h 25 min (gate-1), the repair
+stage 32 minutes with the clock leaf split, the final stage 5 minutes,
+revision B 10 minutes, the sign-off of the base 33 minutes and of revision
+B 36 minutes, the base's release bars 41 minutes (gate-2). No `make
+release` of release 1.1's files has finished, so its total is not known;
+from these parts it is 5.5 to 6.5 hours.
 The own checks write to
 `build/checks/`, the sign-off command to `build/signoff/`. Build results go
 to `build/`, which is not committed.
