@@ -736,6 +736,17 @@ layout, because the estimate overstates the capacitance of short nets.
 ``clk_ring`` enters at the west edge and has a small tree of its own, to
 the ring unit.
 
+The tree builder clusters sinks on estimated wires, and it can put a few
+far sinks on a leaf about 100 um away: in gate-1 the ring's port
+registers at the west edge and two matchers' slot registers, whose clock
+pins saw 90 to 100 ps of slew on the routed wires against the 60 ps
+allowed at TT. The repair stage on the routed design therefore gives
+every register clock pin over 50 ps at the slow corner a BUFx8 of its
+own near it (one for each group of such pins within 20 um), routes the
+changed nets, and repairs hold and setup on the new arrivals. On gate-2
+it placed ten such buffers, and the worst clock pin slew is 38.8 ps at
+TT.
+
 The table gives the insertion delay at the register clock pins, from the
 clock port, on the extracted signoff-2 layout. Each arrival is the mean of
 the early and late arrival, so the derates cancel. The spread is the

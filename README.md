@@ -157,14 +157,15 @@ Open:
   routing repeated as far as release-3 ran (the same violation counts
   through 70% of its third iteration); the repair and final stages were
   not repeated.
-* The clock tree's own share has been read but not trimmed (trim-1): all
-  1,090 tree buffers are BUFx12; allowing smaller buffers saved about
+* The clock tree's own share has been read but not trimmed (trim-1): the
+  tree's 1,090 buffers are BUFx12 but for the root's BUFx12f; allowing
+  smaller buffers saved about
   0.55 mW by an estimate at the tree stage, for 2.3 ps of setup, and was
   not taken into release 1.1.
-* Detailed routing of the gated design took 2 h 25 min in gate-1 and
-  was at 72 minutes in its third iteration when release-3 was stopped,
-  against release 1.0's 97 minutes in all. Both ran beside other work;
-  the cause was not examined.
+* Detailed routing of the gated design took 2 h 25 min in gate-1, and
+  release-3's had run 104 minutes, 72 of them in its first two
+  iterations (release 1.0: 52 minutes for those, 97 in all), when it was
+  stopped. Both ran beside other work; the cause was not examined.
 * Scan links can cross from one lane to another, because the chains are
   ordered by clock leaf; the longest are the nets that the repair stage
   buffers. Buffering them at stitching, at their cause, was not tried.
@@ -204,7 +205,7 @@ missing.
 | `make signoff` | the whole flow from a clean checkout to the routed database, netlist, parasitics and GDS of both revisions (`make revb` included), then `signoff run --record` on both configurations beside the own checks with their bad cases; it fails when one of them fails |
 | `make release` | `make signoff`, then `signoff run --release` on both configurations, one after the other, beside `make views` and `make views-revb`; it fails when one of them fails |
 | `make flow-gds` | the flow alone, synthesis to GDS through the repair stage, each stage restarting from the one whose inputs changed |
-| `make flow-eco` | the repair stage on the routed design: slew and capacitance on the extracted wires with a 5% margin, hold, and setup where it is missed, routing only the changed nets; the final stage (fill, netlist, parasitics, GDS) reads its result |
+| `make flow-eco` | the repair stage on the routed design: a buffer of their own for clock pins over 50 ps of slew at SS, then slew and capacitance on the extracted wires with a 5% margin, hold, and setup where it is missed, routing only the changed nets; the final stage (fill, netlist, parasitics, GDS) reads its result |
 | `make revb` | revision B: the ECO on a copy of the base's final database, to GDS, in `build/revb/results/` (`6_final.odb`, `.gds`, `.v`, `_pg.v`, `.spef`), and the record of touched instances `eco/revb_touched.csv` |
 | `signoff run signoff/track_extrapolator_revb.toml` | revision B's sign-off, after `make revb` |
 | `make check-revb`, `check-revb-cases` | revision B's own checks (instance count, macros and pins against the base, its port budgets at SS and FF) and their bad cases |
