@@ -186,7 +186,8 @@ open. All twelve bench runs pass at ``LANES`` = 7.
        one input give byte-identical databases; release-3, a clean clone,
        gave gate-1's databases byte for byte through global routing and
        the same router progress through 70% of detailed routing's third
-       iteration
+       iteration; the repair and final stages run twice from one routed
+       database gave the same final DEF
      - open until two clean runs give the same final layout
 
 The review also worked these through and found them sound: the slot

@@ -140,3 +140,11 @@ The same on a fresh clone of commit 124d77b, with an empty home: 21 min
 and sign-off ran beside it. The commits after it up to the landing
 commit change ``make release``, a bad case of the scan shift check and
 records and documents.
+
+ci-13
+-----
+
+The same on a fresh clone of commit f62614d, with an empty home: 20 min
+17 s (1,217 s), ``6 passed, 0 failed``. The repeat of the repair and final
+stages ran beside it. The commits after it up to the landing commit
+change only records and documents.

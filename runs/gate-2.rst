@@ -200,6 +200,10 @@ SS +209.1 ps at the stub inputs and +206.9 ps at the candidate outputs,
 and at FF +15.5 ps and +70.2 ps of hold (own check). ``eco/revb_touched.csv``
 is this run's.
 
+The repair and final stages, run again from gate-1's routed database in
+another scratch folder, gave the same ``6_final.def`` byte for byte
+(repeat-1).
+
 Not run here: a clean ``make release`` of these files. Detailed routing
-ran once (gate-1), so its repeat on a clean clone rests on release-3's
-identical progress through 70% of its third iteration.
+ran once to its end (gate-1), so its repeat on a clean clone rests on
+release-3's identical progress through 70% of its third iteration.

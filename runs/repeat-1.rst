@@ -113,7 +113,15 @@ and detailed routing gave the same violation counts on each of its first
 29 progress lines (through 70% of the third iteration) before the kernel's
 out-of-memory killer stopped it (``release-3.rst``).
 
-Not run here: detailed routing to its end, the repair stage and the final
-stage after the fix, and thread counts other than eight. Detailed routing runs
+The repair stage of 124d77b and the final stage were then run twice from
+gate-1's routed database, each time in a scratch build folder of its own
+on the router's twelve threads: once at 21:06 (the database that gate-2
+took up) and once at 23:45 beside a CI run. ``13_eco.odb``,
+``6_final.odb``, ``6_final.def`` and both netlists are byte for byte the
+same; the SPEF files differ only in their ``*DATE`` line, and the stage
+logs in run times alone.
+
+Not run here: detailed routing to its end twice, and thread counts other
+than eight for the placement stages and twelve for routing. Detailed routing runs
 on twelve threads. Whether it repeats is judged from the final layouts of
 two clean runs of the release 1.1 files (see ``runs.rst``).

@@ -371,6 +371,16 @@ violations and of the sign-off deck's judged markers.
      - not routed
      - 
      - `ci-12 <ci-1.rst>`_
+   * - ci-13
+     - f62614d
+     - as ci-5
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - `ci-13 <ci-1.rst>`_
 
 Place-1 to place-3 ran the flow scripts before they were committed, with a
 working copy of the constraints that gave the reset pins their input delays.

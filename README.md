@@ -153,10 +153,12 @@ Open:
   current commit, which also gives the second final layout for the repeat
   comparison, is still to come. Gate-2 passed the release bars on both
   configurations, but it is not a release run.
-* The final layouts of two clean runs have not been compared. Detailed
-  routing repeated as far as release-3 ran (the same violation counts
-  through 70% of its third iteration); the repair and final stages were
-  not repeated.
+* The final layouts of two clean runs have not been compared. Every
+  stage but detailed routing is shown to repeat: release-3 through global
+  routing, and the repair and final stages run twice from gate-1's routed
+  database, which gave the same final DEF byte for byte (repeat-1).
+  Detailed routing repeated as far as release-3 ran (the same violation
+  counts through 70% of its third iteration).
 * The clock tree's own share has been read but not trimmed (trim-1): the
   tree's 1,090 buffers are BUFx12 but for the root's BUFx12f; allowing
   smaller buffers saved about
