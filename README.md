@@ -68,7 +68,7 @@ to 62,234 ns). Runs are described in `runs/runs.rst`.
 | hold at every corner, both modes | met | met: +30.3 ps at SS, +15.2 ps at TT, +3.7 ps at FF | gate-2 | 0df3618 |
 | stub input delay, candidate output delay, ring ports | 450 ps, 400 ps, 8 ns | met, timed in sign-off against the mean clock arrival | gate-2 | 0df3618 |
 | port registers near the mean clock arrival | 50 ps in func | 17.0 ps at most (clk_core, SS) | gate-2 | 0df3618 |
-| clock pin slew at typical | 60 ps | 38.8 ps, after the repair stage split seven leaf nets (92.6 ps before, gate-1) | gate-2 | 0df3618 |
+| clock pin slew at typical | 60 ps | 38.8 ps, after the repair stage split eight leaf nets with ten buffers (92.6 ps before, gate-1) | gate-2 | 0df3618 |
 | clock insertion and spread, clk_core at SS | none | 302.7 ps mean, 105.9 ps spread over the registers (39.5 ps in release 1.0; the gated banks are the latest) | gate-2, own check | 0df3618 |
 | latency, first stub beat to last candidate beat | at most 68 cycles | 66 cycles for every crossing, RTL and final netlist | gate-2 | 0df3618 |
 | throughput | one frame per 25 cycles | 25 cycles per crossing | gate-2 | 0df3618 |
