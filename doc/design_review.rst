@@ -172,10 +172,10 @@ open. All twelve bench runs pass at ``LANES`` = 7.
        their value and the SRAMs are clocked through clock gates.
      - sign-off power over the traffic (power-1 before the gates, 75.6
        mW), and the whole run beside it from the whole-run configuration
-     - covered on gate-2's final layout: the sign-off command's power
-       check gives 59.0 mW at full load against 68 mW, with SIGNOFF PASS
-       on both configurations; a release run of release 1.1 has not yet
-       judged it
+     - covered by release-4, the release run of release 1.1 at 665908b:
+       the sign-off command's power check gives 59.0 mW at full load
+       against 68 mW, with SIGNOFF PASS on both configurations, with
+       ``--record`` and with ``--release``
    * - P2
      - Three clean runs of the same files gave two layouts, with setup at
        SS of +8.4 or +10.2 ps and 3 or 6 buffers in the repair stage.
@@ -184,11 +184,14 @@ open. All twelve bench runs pass at ``LANES`` = 7.
        address. The flow no longer runs it.
      - repeat-1: the tree repair and global routing run twice each from
        one input give byte-identical databases; release-3, a clean clone,
-       gave gate-1's databases byte for byte through global routing and
-       the same router progress through 70% of detailed routing's third
-       iteration; the repair and final stages run twice from one routed
-       database gave the same final DEF
-     - open until two clean runs give the same final layout
+       gave gate-1's databases byte for byte through global routing;
+       release-4, the release run, gave gate-1's and gate-2's detailed
+       routing, repair and final databases, final DEF and netlists byte
+       for byte
+     - covered by release-4: two runs of the flow, gate-1 with gate-2 and
+       release-4, gave the same final layout. Global routing's database
+       differed in one internal list that detailed routing does not carry
+       on (``runs/release-4.rst``)
 
 The review also worked these through and found them sound: the slot
 schedule over random marker spacings of 25 cycles or more, the three stub

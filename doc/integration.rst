@@ -412,7 +412,7 @@ run, in the ``func`` mode at TT, with 1.2 mW added for each SRAM macro.
 
    * - figure
      - release 1.0 (45713ef)
-     - release 1.1 files (gate-2, not released)
+     - release 1.1 (665908b, release-4)
    * - power per copy at full load
      - 75.6 mW (power-1)
      - 59.0 mW
@@ -427,7 +427,7 @@ run, in the ``func`` mode at TT, with 1.2 mW added for each SRAM macro.
      - 28.3 mW
    * - power per copy over the whole workload run
      - 57.3 mW (release-2)
-     - 24.1 mW (gate-2)
+     - 24.1 mW (gate-2, the same layout)
 
 The whole run is mostly the ring loading the configuration while the core
 is idle; it is not a full-load figure, and release 1.0's 57.3 mW, which
@@ -463,11 +463,11 @@ a lane's field map SRAM, near the south edge.
      - 2.05% (14.3 mV)
      - 2.16% (15.1 mV)
      -
-   * - the block at full load, release 1.1 files
+   * - the block at full load, release 1.1
      - 0.83% (5.8 mV)
      - 0.72% (5.1 mV)
-     - gate-2
-   * - left to the chip, release 1.1 files
+     - release-4
+   * - left to the chip, release 1.1
      - 2.17% (15.2 mV)
      - 2.28% (15.9 mV)
      -

@@ -241,6 +241,16 @@ violations and of the sign-off deck's judged markers.
      - 0 router, 0 judged
      - 254.88 x 127.44
      - `gate-2 <gate-2.rst>`_
+   * - release-4
+     - 665908b
+     - ``make release`` on a clean clone: both revisions to GDS, sign-off of both configurations with ``--record`` and ``--release``, own checks, views; final layout byte-identical to gate-2's
+     - +30.5
+     - 0
+     - +3.7
+     - 
+     - 0 router, 0 judged
+     - 254.88 x 127.44
+     - `release-4 <release-4.rst>`_
    * - function-1
      - 21ba61a
      - sign-off design, bench, coverage, mutants
@@ -399,4 +409,6 @@ off. Release-2 rewrote both configurations' rows again, from a run that
 the sign-off command passed.
 Gate-2 rewrote the base's rows and revision B's rows of
 ``runs/signoff.csv`` from its ``--record`` runs at 0df3618, on a layout
-that was not built from a clean checkout.
+that was not built from a clean checkout. Release-4's ``--record`` runs
+at 665908b wrote the file again, from a clean checkout, with the same
+content.
