@@ -427,7 +427,7 @@ run, in the ``func`` mode at TT, with 1.2 mW added for each SRAM macro.
      - 28.3 mW
    * - power per copy over the whole workload run
      - 57.3 mW (release-2)
-     - 24.1 mW (gate-2, the same layout)
+     - 24.1 mW (release-4's layout)
 
 The whole run is mostly the ring loading the configuration while the core
 is idle; it is not a full-load figure, and release 1.0's 57.3 mW, which

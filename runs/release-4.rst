@@ -219,3 +219,10 @@ Power by part, from ``scripts/power_breakdown.py`` on the base's
 ``power/instances.tsv``: SRAMs 28.32 mW, combinational 15.77 mW,
 registers 9.85 mW, clock tree 4.92 mW, clock gates 0.12 mW, leakage
 (1.26 mW) included in the parts.
+
+Over the whole workload run (66,440 ns, mostly the ring loading the
+configuration with the core idle), the whole-run configuration with
+``--only power`` and its own ``--out``, run on release-4's layout in its
+clone after ``make release`` had ended, gives 24.09 mW per copy (289 mW
+for twelve), as on gate-2. It is a partial run, not a sign-off: only its
+power check ran.

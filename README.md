@@ -73,7 +73,7 @@ to 62,234 ns). Runs are described in `runs/runs.rst`.
 | SLVT share | at most 35% of cells | 13.23% | release-4, own check | 665908b |
 | signal layers | M1 to M7 | M2 to M7, 602.5 mm of wire | release-4 | 665908b |
 | power at full load, over the workload's traffic, 1.2 mW per macro included | at most 68 mW | **59.0 mW per copy, 708 mW for twelve copies** (75.6 mW in release 1.0) | release-4 | 665908b |
-| power over the whole workload run | none, for the integrator | 24.1 mW per copy, 289 mW for twelve (57.3 mW in release 1.0) | gate-2, whole-run configuration with `--only power` | 0df3618 |
+| power over the whole workload run | none, for the integrator | 24.1 mW per copy, 289 mW for twelve (57.3 mW in release 1.0) | release-4's layout, whole-run configuration with `--only power` | 665908b |
 | IR drop at full load | 3% per rail, 1.2 mW per macro | 0.83% on VDD (5.8 mV), 0.72% on VSS (5.1 mV), both at a field map SRAM | release-4 | 665908b |
 | routing, DRC, LVS, antennas | clean | 0 router violations; 0 judged DRC markers; LVS by trace clean; no antenna rules in the kit | release-4 | 665908b |
 | electrical | Liberty and SDC limits, a buffer at each port | met: worst slew 300.5 ps at SS against 320 ps, on a scan input; a buffer at each port | release-4 | 665908b |
