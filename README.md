@@ -161,9 +161,9 @@ Open:
   gate-1 took 2 h 25 min for the same result, beside other work. Why
   the gated design routes 10% slower alone was not examined.
 * Global routing's database is not the same file in every run
-  (release-3 repeated gate-1's, release-4 did not), though what detailed
-  routing reads from it is. The list that differs was not identified by
-  name.
+  (release-3 repeated gate-1's, release-4 did not), though detailed
+  routing wrote the same database from both. The list that differs was
+  not identified by name.
 * Scan links can cross from one lane to another, because the chains are
   ordered by clock leaf; the longest are the nets that the repair stage
   buffers. Buffering them at stitching, at their cause, was not tried.
