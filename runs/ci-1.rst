@@ -148,3 +148,11 @@ The same on a fresh clone of commit f62614d, with an empty home: 20 min
 17 s (1,217 s), ``6 passed, 0 failed``. The repeat of the repair and final
 stages ran beside it. The commits after it up to the landing commit
 change only records and documents.
+
+ci-14
+-----
+
+The same on a fresh clone of commit e68fb81, with an empty home: 21 min
+21 s (1,281 s), ``6 passed, 0 failed``, with nothing beside it. The
+commits after it up to the landing commit change only records and
+documents.
