@@ -376,8 +376,8 @@ chip level with the models, on the 20 ns ring period.
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 1.0 GHz and ``clk_ring`` at 50 MHz, asynchronous to
-each other. Both run at 100 MHz in the shift mode.
+``clk_core`` runs at 1.0 GHz and ``clk_ring`` at 50 MHz within 1%,
+asynchronous to each other. Both run at 100 MHz in the shift mode.
 
 Bring a copy up in this order:
 

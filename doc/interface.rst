@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      - 
-     - ring clock, 50 MHz, asynchronous to ``clk_core``
+     - ring clock, 50 MHz within 1%, asynchronous to ``clk_core``
    * - ``rst_ring_n``
      - in
      - 1
@@ -75,7 +75,7 @@ Ports
      - in
      - 8
      - ``clk_ring``
-     - ring byte from the previous block or the master
+     - ring byte from the previous block or the master (read only with ``ring_in_valid``)
    * - ``ring_in_valid``
      - in
      - 1
@@ -85,7 +85,7 @@ Ports
      - in
      - 1
      - ``clk_ring``
-     - first byte of a frame
+     - first byte of a frame (read only with ``ring_in_valid``)
    * - ``ring_out_data``
      - out
      - 8
@@ -200,8 +200,9 @@ all. A crossing that gets fewer than six beats, because ``stub_valid`` went
 low or a marker came, is *short*. It is processed with the missing stubs
 empty, and the framing error counter counts it once. A marker that cuts a
 crossing short is itself judged by the rules above (within 25 cycles it is
-an overrun). Beats with ``stub_valid`` high that belong to no crossing are
-ignored. ``stub_data`` is ignored while ``stub_valid`` is low.
+an overrun). A marker cuts the crossing short also while ``run`` is 0.
+Beats with ``stub_valid`` high that belong to no crossing are ignored.
+``stub_data`` is ignored while ``stub_valid`` is low.
 
 Candidate frames
 ----------------
@@ -407,17 +408,19 @@ Frame handling
 * A frame cut short (``ring_in_valid`` low or ``ring_in_first`` high before
   its tenth byte) is discarded without a response and counted as a CRC
   error; a forwarded one is forwarded as it came.
-* From a taken frame until the last byte of its response, a response is
-  *pending*. A frame for this block that arrives while a response is pending
-  is dropped without a response and counted in the dropped frame counter.
+* From a taken frame until two cycles before the last byte of its response
+  leaves, a response is *pending*. A frame for this block that arrives while
+  a response is pending is dropped without a response and counted in the
+  dropped frame counter. A frame dropped this way is counted only there,
+  also when it is cut short.
 * The response's first byte leaves between 3 and 20 ring cycles after the
   request's byte 9 arrived. If a forwarded frame is passing, the response
   waits behind it and starts by the later of that bound and 3 cycles after
-  the forwarded frame's last byte. A forwarded frame whose byte 0 arrives
-  in the cycle that the response would start goes first.
-* A frame for another block whose byte 0 arrives while the response is
-  being sent, or one cycle before it starts, is dropped and counted in the
-  dropped frame counter.
+  the forwarded frame's last byte arrived. A forwarded frame whose byte 0
+  arrives two or more cycles before the response would start goes first.
+* A frame for another block whose byte 0 arrives from one cycle before the
+  response starts until two cycles before its last byte leaves is dropped
+  and counted in the dropped frame counter.
 * Bytes with ``ring_in_valid`` high that belong to no frame (no
   ``ring_in_first`` before them, or after a tenth byte) are discarded and
   not forwarded. ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
@@ -532,7 +535,9 @@ Every counter is 16 bits wide, counts up by the number of events and stays
 at 0xFFFF once there. Writing a counter loads bits 15:0 of the data. The
 core counters (0x0010 to 0x0014) are cleared by a core reset, the ring
 counters (0x0020, 0x0021) by a ring reset. The dropped seed counter adds all
-of a crossing's dropped seeds at once.
+of a crossing's dropped seeds at once. A crossing's events are counted
+within 20 cycles of its marker, a rejected access before its response, and
+a ring error in the ring cycle after the byte that shows it.
 
 A write to the pT table's low word is held in the core; the write to the
 high word then writes the whole entry from the held low word and the new
@@ -587,18 +592,24 @@ reset alone
 * keeps the field maps, the pT table, the held pT low word and the window
   tables,
 * aborts a ring request that the core has not answered. The ring answers
-  it with status 0x03, as it answers every request that arrives while the
-  core is in reset. A write that the core had carried out just before the
-  reset may still be answered 0x03, so the master reads the address back
-  to learn whether it took effect.
+  it with status 0x03, as it answers every request for a core register, a
+  memory or an unknown address that arrives while the core is in reset. The
+  ring serves ``crc_errors`` and ``dropped_frames``, and answers a bad CRC
+  and a command other than 1 or 2, itself, also during a core reset. A
+  write that the core had carried out just before the reset may still be
+  answered 0x03, so the master reads the address back to learn whether it
+  took effect.
 
 After ``rst_core_n`` rises, a marker is ignored in the next 4 cycles and
 accepted (by the rules above) from the 8th cycle on. Note that a core reset
 clears ``run``, so no marker is accepted before ``run`` has been written to
-1 again. The core acts on ring requests from the 6th cycle after
-``rst_core_n`` rises. If both resets end together, status reads 0x7 (bit 2
-set) unless the ring's reset ended at least 6 ring cycles earlier. The core acts on a
-ring request only once it has seen the request low after its reset.
+1 again. A ring request whose byte 9 arrives within 4 ring cycles after
+``rst_core_n`` rises may still be answered 0x03. The core acts on every
+later one. If both resets are asserted together, status reads 0x7 when the
+ring's reset ended less than 3 ring cycles before the core's, and 0x3 when
+it ended 6 or more ring cycles before. In between it can read either. The
+core acts on a ring request only once it has seen the request low after its
+reset.
 
 A ring reset takes effect within 3 ring cycles of ``rst_ring_n`` falling. A
 ring reset alone
