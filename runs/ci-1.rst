@@ -156,3 +156,12 @@ The same on a fresh clone of commit e68fb81, with an empty home: 21 min
 21 s (1,281 s), ``6 passed, 0 failed``, with nothing beside it. The
 commits after it up to the landing commit change only records and
 documents.
+
+ci-15
+-----
+
+The same on a fresh clone with the tree of commit e2128aa (tree 3b0b9ce,
+cloned before the commit message was reworded), with an empty home:
+11 min 47 s (707 s), ``6 passed, 0 failed``, with short simulations
+beside it. The commits after it up to the landing commit change only
+records.
